@@ -59,6 +59,36 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name
   }
 }
+
+# Repair can leave an input port wired straight to logic (three such ports in pd-02), or put a delay cell
+# beside the logic on a port's net (tri_data[172] in pd-03). Each data port whose net reaches more than
+# one cell, or a cell other than a buffer or delay cell, gets a buffer of its own at the pin, once ahead
+# of the repairs and again after them. Clocks and the ports that case analysis holds are left alone.
+proc buffer_bare_ports {round} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+        || [regexp {^(gclk|cfg_clk|tclk|test_mode|scan_en)$} $port]} {
+      continue
+    }
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set master [[[lindex $sinks 0] getInst] getMaster]
+    if {[llength $sinks] > 1 || ![regexp {^(BUF|HB)} [$master getName]]} {
+      set name port_${round}_[regsub -all {[][]} $port _]
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name
+      incr count
+    }
+  }
+  return $count
+}
+puts "eco: buffers put at [buffer_bare_ports before] ports ahead of the repairs"
+
 repair_design
 repair_timing -setup -setup_margin 2
 # Hold repair may take the kit's delay cells, which the general list bars with the other xp cells.
@@ -92,30 +122,7 @@ foreach line [split $hold_report \n] {
 }
 puts "eco: delay cells put at [dict size $mended] hold ends, [dict size $left] left to the report"
 
-# Repair can leave an input port wired straight to logic, with no buffer on its net at all (three
-# such ports in pd-02). Each data port whose net has no buffer, a delay cell counting as one, gets a
-# buffer of its own at the pin. Clocks and the ports that case analysis holds are left alone.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
-      || [regexp {^(gclk|cfg_clk|tclk|test_mode|scan_en)$} $port]} {
-    continue
-  }
-  set bare 1
-  foreach iterm [$net getITerms] {
-    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 0
-    }
-  }
-  if {$bare} {
-    set name port_[regsub -all {[][]} $port _]
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name
-    incr port_buffers
-  }
-}
-puts "eco: buffers put at $port_buffers ports"
+puts "eco: buffers put at [buffer_bare_ports after] ports after the repairs"
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing else moves.
 set locked {}
