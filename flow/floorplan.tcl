@@ -21,18 +21,18 @@ if {[llength $macros] != 12} {
   error "expected 12 macros, found [llength $macros]"
 }
 
-# The outline is frozen at RTL freeze. It was sized from the first full pass, whose routed design used
-# 11,210 um2 of cells, buffers, clock tree and taps for 8,703 um2 of synthesized cells (a growth of 1.288),
-# beside 3,371 um2 of macros. The frozen netlist's 8,763 um2 of cells then need 27,656 um2 of core at 53%.
-# The nearest 1.4:1 die whose core top lies on the M4 track grid has 524 rows and 3,684 sites inside
-# margins of 4 rows and 20 sites, a core of 28,146 um2. Its neighbour of 516 rows (27,295 um2) would put
-# the routed design at 53.7% by that growth. A first pass of this RTL already stood at 53.1% after the
-# clock tree, with hold repaired in three modes, so the larger core is kept.
+# The outline is frozen at RTL freeze. It was first sized from the first full pass, whose routed design
+# used 11,210 um2 of cells, buffers, clock tree and taps for 8,703 um2 of synthesized cells (a growth of
+# 1.288), beside 3,371 um2 of macros: 524 rows and 3,684 sites inside margins of 4 rows and 20 sites, the
+# nearest 1.4:1 die whose core top lies on the M4 track grid. The second pass needed less hold repair
+# after the clock tree was rebuilt, and its routed design filled only 51.6% of that core. The outline is
+# therefore the next smaller 1.4:1 die on the grid, 516 rows and 3,628 sites (27,295 um2 of core), which
+# puts the second pass's routed cells and macros at 53.2%.
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set rows 524
-set sites 3684
+set rows 516
+set sites 3628
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_height [expr {$core_height + 2.0 * $margin}]

@@ -1,5 +1,8 @@
 include = "signoff/knysna_bin.limits.toml"
 design = "design.json"
+# The timing audit reads every port in each mode of the routed design and ran for over 50 minutes in
+# the first two whole runs, so every time-out is stretched.
+patience = 4
 
 [files]
 synth = "build/synth/knysna_bin.v"
