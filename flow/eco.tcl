@@ -61,9 +61,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Repair can leave an input port wired straight to logic (three such ports in pd-02), or put a delay cell
-# beside the logic on a port's net (tri_data[172] in pd-03). Each data port whose net reaches more than
+# beside the logic on a port's net (tri_data[172] in pd-03). Each data input whose net reaches more than
 # one cell, or a cell other than a buffer or delay cell, gets a buffer of its own at the pin, once ahead
-# of the repairs and again after them. Clocks and the ports that case analysis holds are left alone.
+# of the repairs and again after them. Clocks and the inputs that case analysis holds are left alone.
 proc buffer_bare_ports {round} {
   set block [ord::get_db_block]
   set count 0
