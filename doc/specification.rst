@@ -344,9 +344,9 @@ Clock
 
 The gclk budget is 350 ps of insertion and 80 ps of skew at SS. It holds the clock
 multiplexer, the root buffers, one clock gate and the leaf buffers. The routed
-layout pd-02 gives 312.8 ps and 56.4 ps. Its register files are 3 ps ahead of the
-mean of their flops on average, less than the plan's lead of up to 40 ps, and hold
-repair covers their 50 ps input hold. The tree's root buffer must stand beside its
+layout pd-05 gives 308.3 ps and 52.0 ps. Its register files are 8 ps ahead of the
+mean of their flops, less than the plan's lead of up to 40 ps, and hold repair covers
+their 50 ps input hold. The tree's root buffer must stand beside its
 clock multiplexer: 30 um of wire between them cost every sink about 27 ps in pd-01.
 
 Power grid
@@ -354,15 +354,18 @@ Power grid
 
 The static drop limit is 3% at 1.25 times the workload's power, so 2.4% at the
 measured power. An estimate on the placed trial with assumed activity gave 0.67% on
-VDD and 0.77% on VSS. Sign-off on pd-02, with the workload's activity and the bump
-sources, gives 1.43% in function at 68.8 mW. Both are estimates, since they rest on
-the specification's fixed macro power.
+VDD and 0.77% on VSS. Sign-off on pd-05, with the workload's activity and the bump
+sources, gives 1.49% on VDD and 1.89% on VSS in function at 69.0 mW. The smaller
+die of the frozen outline has fewer bumps than pd-02's, which gave 1.43%. These are
+estimates, since they rest on the specification's fixed macro power.
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit 00fbb18, after its first full pass to the final layout
-(run pd-01). The outline is fixed from that pass: a die of 201.096 x 143.640 um
-(28,885 um2, 1.400:1) and a core of 198.936 x 141.480 um, in which the routed design
-fills 52.2%. Later changes to the RTL need a reason from a report, a review or a
-failing test.
+(run pd-01). The outline was first sized from that pass at 524 rows, where the routed
+design filled 52.2%. The next pass needed less hold repair and filled 51.6%, so the
+outline moved to the next smaller 1.4:1 die on the track grid: a die of
+198.072 x 141.480 um (28,023 um2, 1.400:1) and a core of 195.912 x 139.320 um
+(27,295 um2), which the routed design of pd-05 fills to 52.7%. Later changes to the
+RTL or the outline need a reason from a report, a review or a failing test.

@@ -18,8 +18,12 @@ pd-02       2026-12-20  final and views     +23.2     0         +8.9          0 
 pd-03       2026-12-20  final and views     +23.2     0         +8.9          0         0      14,550 (51.7% of the core)
 signoff-01  2026-12-20  sign-off (partial)  +16.8     0         +8.2          0         0      pd-01: crossings failed, audit cut
 signoff-02  2026-12-20  sign-off (partial)  +28.7     0         +8.6          0         0      pd-02: electrical failed, audit cut
+pd-04       2026-12-20  final and views     +10.8     0         +8.9          0         0      14,524 (51.6% of the core, 524 rows)
+pd-05       2026-12-20  final and views     +3.4      0         +8.6          0         0      14,376 (52.7% of the core, 516 rows)
+signoff-03  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05: SIGNOFF PASS
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
-Sign-off runs are recorded as signoff-NN; their verdicts by check are in the
-records. Slack in the pd rows is the layout tool's own figure after the ECO, and in the
-signoff rows the sign-off command's.
+Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. pd-04 and
+pd-05 share one record (``pd-05.rst``). Slack in the pd rows is the layout tool's own figure after
+the ECO, and in the signoff rows the sign-off command's. ``signoff.csv`` holds the main figures of
+signoff-03, written by the sign-off command's ``--record``.

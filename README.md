@@ -11,53 +11,44 @@ groups.
 
 <img src="doc/layout.png" width="420" alt="Routed layout of knysna_bin">
 
-The picture is the routed layout of run pd-02 (`make layout-image`): the batch
+The picture is the routed layout of run pd-05 (`make layout-image`): the batch
 macros stand along the north and south edges of the middle third and the replay
 macros in the east third. The front end fills the west third and the flush writer
 the east third.
 
 ## Status
 
-**Not signed off.** The RTL is frozen (specification, RTL freeze) and the outline
-is fixed at 201.096 x 143.640 um. The figures below come from the layout pd-02,
-built at commit cf0eea8, and from the whole sign-off run signoff-02 on it, with
-the two power variants; each run has a record in `runs/`. Open items, each with its
-figure and cause, stand in `signoff/pending`:
+**Signed off.** The whole sign-off run signoff-03 on the layout pd-05 gives
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable), and both power variants pass. pd-05 was built at commit 1f2dd83;
+the later commits change comments, documents and records, and the ECO and final
+stages rebuilt from the routed database gave the same DEF and netlist. The figures
+below come from those runs, each with a record in `runs/`. The RTL is frozen (specification, RTL
+freeze) and the outline is fixed at 198.072 x 141.480 um. `signoff/pending` is empty.
 
-- The routed design fills 51.6% of the core against 53%, because the outline was
-  frozen from pd-01 and pd-02's clock tree needed less repair.
-- Three `tri_data` inputs met logic with no buffer in pd-02 (sign-off electrical).
-  The ECO stage now buffers such ports, and its run pd-03 left one, `tri_data[172]`.
-  The committed flow builds pd-03; pd-02 stays the layout of the whole run.
-- The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks
-  did not finish within the session in either whole run, so those checks and goals,
-  faults and record have no verdict on the routed layout. CI's early run passes sdc,
-  constrained and exceptions on the placed design.
-
-Closed: function (bench, coverage, mutants, gate-level simulation of both netlists
-with BIST), equivalence with the RTL, crossings, setup and hold in all three modes
-at SS and FF, DRC, LVS, routing, power and IR drop in function and shift,
-and every project check except utilization. CI (`make ci`) passes on a clean
-checkout.
+Every project check passes on pd-05 (`make checks`), and CI (`make ci`) passes on a
+clean checkout. What stays open is listed in the run records: six mutants survive
+for lack of a port-level view (`tests/README.rst`), DRC ran on 60 of the die's 300
+windows, and 96 of 53,788 compare points of the RTL check rest on random cycles.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, small triangles | 1,000 per 1,000 cycles | 1,000 (sustained, full-screen layers and sliver layer) | bench `workload` |
-| Port to flush write | 14 cycles | 10 | bench `latency` |
-| Setup, func / capture / shift at SS | 0 ps | +28.7 / +29.1 / +871 ps | signoff-02 |
-| Hold, func / capture / shift, worst corner | 0 ps | +8.6 / +8.6 / +12.5 ps (FF) | signoff-02 |
-| gclk insertion at SS | 350 ps | 312.8 ps | pd-02, project check |
-| gclk skew at SS | 80 ps | 56.4 ps | pd-02, project check |
-| Utilization of the routed design | 53% | 51.6% (open) | pd-02, project check |
-| Outline | 1.4:1, rectangular | 201.096 x 143.640 um (1.400) | pd-01 |
-| SLVT share of cells | 28% | 0% | pd-02, project check |
-| Hold buffers, share of cell area | under 8% | 4.17% | pd-02, project check |
-| Static IR drop in function, SS | 2.4% (3% at 1.25x) | 1.43% (estimate) | signoff-02, power_func |
-| Static IR drop in shift, SS | 2.4% (3% at 1.25x) | 0.27% at 16.5 mW (estimate) | signoff-02, power_shift |
-| Scan flops clocked by one tclk edge | 27% | 25.0% | pd-02, scan shift simulation |
-| Memory BIST in final-netlist simulation | passes | passes | signoff-02, gatesim |
-| Signal layers | M1 to M7 | M1 to M7 | signoff-02, routing |
-| Placed instances (planned size) | about 50,000 | 64,694 cells and macros | pd-02 |
+| Throughput, small triangles | 1,000 per 1,000 cycles | 1,000 (sustained, full-screen layers and sliver layer) | signoff-03, bench `workload` |
+| Port to flush write | 14 cycles | 10 | signoff-03, bench `latency` |
+| Setup, func / capture / shift at SS | 0 ps | +11.7 / +30.1 / +818.6 ps | signoff-03 |
+| Hold, func / capture / shift, worst corner | 0 ps | +8.8 / +8.8 / +13.3 ps (FF) | signoff-03 |
+| gclk insertion at SS | 350 ps | 308.3 ps | pd-05, project check |
+| gclk skew at SS | 80 ps | 52.0 ps | pd-05, project check |
+| Utilization of the routed design | 53% | 52.7% | pd-05, project check |
+| Outline | 1.4:1, rectangular | 198.072 x 141.480 um (1.400), die 28,023 um2 | pd-05 |
+| SLVT share of cells | 28% | 0% | pd-05, project check |
+| Hold buffers, share of cell area | under 8% | 2.80% | pd-05, project check |
+| Static IR drop in function, SS | 2.4% (3% at 1.25x) | 1.89% at 69.0 mW (estimate) | signoff-03, power_func |
+| Static IR drop in shift, SS | 2.4% (3% at 1.25x) | 0.38% at 16.6 mW (estimate) | signoff-03, power_shift |
+| Scan flops clocked by one tclk edge | 27% | 25.0% | pd-05, scan shift simulation |
+| Memory BIST in final-netlist simulation | passes | passes | signoff-03, gatesim |
+| Signal layers | M1 to M7 | M1 to M7 | signoff-03, routing |
+| Placed instances (planned size) | about 50,000 | 62,877 cells and macros | pd-05 |
 
 Figures that rest on the register file's typical-only timing view, and the IR drop,
 which counts each macro at the specification's fixed power, are estimates. The
