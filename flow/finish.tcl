@@ -29,7 +29,8 @@ foreach mode {func capture shift} {
 }
 
 # GDS
-# The register file ships with no layout, so its LEF abstract stands in for it in the stream.
+# The register file ships with no layout, so its LEF abstract stands in for it in the stream. The merge
+# needs a Python with the klayout module: PYTHON_EXE where it is set, else python3.
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 set gds_files {}
 foreach flavour $flavours {
@@ -37,7 +38,7 @@ foreach flavour $flavours {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
 lappend lef_files $platform_dir/lef/fakeregfile_128x64.lef
-set merge [list $::env(PYTHON_EXE) $flow_dir/merge_gds.py --def $final.def \
+set merge [list [env_or PYTHON_EXE python3] $flow_dir/merge_gds.py --def $final.def \
   --tech $platform_dir/KLayout/asap7.lyt --allow-missing fakeregfile_* --out $final.gds]
 foreach file $lef_files {
   lappend merge --lef $file
