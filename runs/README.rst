@@ -21,6 +21,7 @@ signoff-02  2026-12-20  sign-off (partial)  +28.7     0         +8.6          0 
 pd-04       2026-12-20  final and views     +10.8     0         +8.9          0         0      14,524 (51.6% of the core, 524 rows)
 pd-05       2026-12-20  final and views     +3.4      0         +8.6          0         0      14,376 (52.7% of the core, 516 rows)
 signoff-03  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05: SIGNOFF PASS
+signoff-04  2026-12-20  make signoff        +11.7     0         +8.8          0         0      pd-05 rebuilt clean: SIGNOFF PASS
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. pd-04 and

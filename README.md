@@ -20,11 +20,13 @@ the east third.
 
 **Signed off.** The whole sign-off run signoff-03 on the layout pd-05 gives
 SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable), and both power variants pass. pd-05 was built at commit 1f2dd83;
-the later commits change comments, documents and records, and the ECO and final
-stages rebuilt from the routed database gave the same DEF and netlist. The figures
-below come from those runs, each with a record in `runs/`. The RTL is frozen (specification, RTL
-freeze) and the outline is fixed at 198.072 x 141.480 um. `signoff/pending` is empty.
+not applicable), and both power variants pass. pd-05 was built at commit 1f2dd83.
+`make signoff` on a clean checkout of commit 08f100b (run signoff-04) rebuilt the
+same layout, with the same DEF, netlist and GDS geometry, and gave SIGNOFF PASS with
+29 checks, the record check against `runs/signoff.csv` included. The figures below
+come from those runs, each with a record in `runs/`. The RTL is frozen
+(specification, RTL freeze) and the outline is fixed at 198.072 x 141.480 um.
+`signoff/pending` is empty.
 
 Every project check passes on pd-05 (`make checks`), and CI (`make ci`) passes on a
 clean checkout. What stays open is listed in the run records: six mutants survive
