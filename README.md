@@ -32,6 +32,8 @@ Every project check passes on pd-05 (`make checks`), and CI (`make ci`) passes o
 clean checkout. What stays open is listed in the run records: six mutants survive
 for lack of a port-level view (`tests/README.rst`), DRC ran on 60 of the die's 300
 windows, and 96 of 53,788 compare points of the RTL check rest on random cycles.
+The functional setup margin at SS is +11.7 ps, and paths through the register files
+rest on their typical-only timing view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
