@@ -92,3 +92,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_flush_latency_cycles"
 max = 14
+
+# The outline fixed at RTL freeze: 198.072 x 141.480 um, 1.4:1 wide at 53% utilization of the routed design.
+[[goal]]
+figure = "die_area_um2"
+min = 28022
+max = 28025
