@@ -1364,7 +1364,23 @@ module knysna_bin_tb;
     reg_check(STATUS, PASS_DONE);
   endtask
 
+  // Each group shifts on every fourth tclk edge, so filling the longest chain (1,080 flops) with random
+  // data takes 4,320 edges. Power is measured over a window of one more full chain length.
+  localparam int SHIFT_FILL_EDGES = 4400;
+  localparam int SHIFT_WINDOW_EDGES = 4400;
+
+  task automatic shift_random(input int edges);
+    for (int i = 0; i < edges; i++) begin
+      tclk_cycles(1);
+      scan_in = 16'($urandom);
+      tri_valid = 1'($urandom);
+      tri_data = junk_word();
+    end
+  endtask
+
   task automatic test_shift();
+    real window_start_ns;
+    real window_end_ns;
     power_on_reset();
     $display("%0.3f ns: shift", $realtime);
     tclk_period_ns = 2.5;
@@ -1372,12 +1388,12 @@ module knysna_bin_tb;
     gclk_cycles(1);
     test_mode = 1'b1;
     scan_en = 1'b1;
-    for (int i = 0; i < 600; i++) begin
-      tclk_cycles(1);
-      scan_in = 16'($urandom);
-      tri_valid = 1'($urandom);
-      tri_data = junk_word();
-    end
+    shift_random(SHIFT_FILL_EDGES);
+    window_start_ns = $realtime;
+    shift_random(SHIFT_WINDOW_EDGES);
+    window_end_ns = $realtime;
+    $display("FIGURE shift_window_start_ns %0d", $rtoi(window_start_ns));
+    $display("FIGURE shift_window_end_ns %0d", $rtoi(window_end_ns));
     $display("%0.3f ns: capture", $realtime);
     scan_en = 1'b0;
     tclk_cycles(1);
