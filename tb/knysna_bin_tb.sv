@@ -1387,6 +1387,10 @@ module knysna_bin_tb;
     tclk_running = 1'b1;
     gclk_cycles(1);
     test_mode = 1'b1;
+
+    // The shift-phase ring has no reset and loads group 0 only on a tclk edge with scan_en low, so the
+    // tester gives two such edges before the first shift.
+    tclk_cycles(2);
     scan_en = 1'b1;
     shift_random(SHIFT_FILL_EDGES);
     window_start_ns = $realtime;
