@@ -104,17 +104,32 @@ check-floorplan: $(PLACED).odb
 	CHECK_DB=$(PLACED).odb $(PIN) $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan.log)
 
 # SIGN-OFF
-# The hand-off views: final netlist, GDS, LEF, SPEF and SDC from the final stage, Liberty at both corners.
+# The hand-off set goes to integration in one folder: GDS, abstract, final netlist, SPEF, the SDC of each
+# mode and Liberty views of each mode at both corners, with the power figures and a manifest. It reads the
+# power runs' reports, so they must exist for the final layout.
+HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_REPORTS := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+
 .PHONY: handoff signoff
 handoff: layout-final layout-views
+	$(PYTHON) scripts/handoff.py --design $(DESIGN) --layout $(PD_DIR) --reports $(SIGNOFF_REPORTS) \
+	  --out $(HANDOFF_DIR)
 
-# Every check runs to its end, and the target fails if any of them did.
-signoff: handoff
+# Every step runs to its end, and the target fails if any of them did. SIGNOFF_FLAGS=--release gives the
+# release run.
+signoff:
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml || failed=$$((failed + 1)); \
-	signoff run signoff/power_func.toml --only power,ir || failed=$$((failed + 1)); \
-	signoff run signoff/power_shift.toml --only power,ir || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
+	step() { \
+	  echo "=== $$1"; shift; \
+	  if "$$@"; then :; else failed=$$((failed + 1)); echo "=== FAILED: $$*"; fi; \
+	}; \
+	step "final layout and views" $(MAKE) --no-print-directory layout-final layout-views; \
+	step "sign-off" signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); \
+	step "power in function" signoff run signoff/power_func.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_func; \
+	step "power in shift" signoff run signoff/power_shift.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_shift; \
+	step "project checks" $(MAKE) --no-print-directory checks; \
+	step "hand-off" $(MAKE) --no-print-directory handoff; \
 	echo "sign-off: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -156,4 +171,5 @@ versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(PD_DIR) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff-* $(CHECK_DIR)
+	rm -rf $(BUILD)/synth $(PD_DIR) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff-* $(CHECK_DIR) \
+	  $(HANDOFF_DIR) $(HANDOFF_DIR).partial

@@ -1,6 +1,6 @@
 # LAYOUT AFTER PLACEMENT
 # Included by the Makefile after tools/tools.mk. Each stage reads the database of the one before it from
-# PD_DIR and writes its own there: 5_cts, 6_route, 7_eco, 8_final, then one Liberty view a corner.
+# PD_DIR and writes its own there: 5_cts, 6_route, 7_eco, 8_final, then the Liberty views.
 include tools/simulate.mk
 
 PD_DIR ?= $(BUILD)/pd
@@ -44,14 +44,31 @@ $(PD_DIR)/8_final.odb: $(PD_STAMPS)/final.hash
 	@mkdir -p $(PD_LOGS)
 	$(PIN) $(call run_layout,flow/finish.tcl,$(PD_LOGS)/8_final.log)
 
-$(PD_STAMPS)/views.hash: $(PD_DIR)/8_final.odb FORCE
-	$(call content_stamp,$(PD_STAMPS)/final.hash flow/views.tcl $(SDC_FUNC))
+# TIMING VIEWS
+# One Liberty view for each mode at each corner, named $(DESIGN)_MODE_SS.lib and _FF.lib. A mode's views
+# are redone when the final stage or that mode's constraints change.
+VIEW_MODES := func capture shift
+VIEW_CORNERS := SS FF
+VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(PD_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 
-$(PD_DIR)/$(DESIGN)_SS.lib: VIEW_CORNER := slow
-$(PD_DIR)/$(DESIGN)_FF.lib: VIEW_CORNER := fast
-$(PD_DIR)/$(DESIGN)_%.lib: $(PD_STAMPS)/views.hash
+$(VIEW_MODES:%=$(PD_STAMPS)/views_%.hash): $(PD_STAMPS)/views_%.hash: $(PD_DIR)/8_final.odb FORCE
+	$(call content_stamp,$(PD_STAMPS)/final.hash flow/views.tcl constraints/$*.sdc)
+
+# $(call write_view,MODE,CORNER)
+define write_view
 	@mkdir -p $(PD_LOGS)
-	VIEW_CORNER=$(VIEW_CORNER) $(PIN) $(call run_layout,flow/views.tcl,$(PD_LOGS)/view_$*.log)
+	VIEW_MODE=$(1) VIEW_CORNER=$(or $(if $(filter SS,$(2)),slow),$(if $(filter FF,$(2)),fast),$(error no corner $(2))) $(PIN) \
+	  $(call run_layout,flow/views.tcl,$(PD_LOGS)/view_$(1)_$(2).log)
+endef
+
+$(PD_DIR)/$(DESIGN)_func_%.lib: $(PD_STAMPS)/views_func.hash
+	$(call write_view,func,$*)
+
+$(PD_DIR)/$(DESIGN)_capture_%.lib: $(PD_STAMPS)/views_capture.hash
+	$(call write_view,capture,$*)
+
+$(PD_DIR)/$(DESIGN)_shift_%.lib: $(PD_STAMPS)/views_shift.hash
+	$(call write_view,shift,$*)
 
 # POWER SOURCES
 # The bump feed points of the final layout are committed for the IR analysis. power-sources writes them
@@ -79,7 +96,7 @@ layout-cts: $(PD_DIR)/5_cts.odb
 layout-route: $(PD_DIR)/6_route.odb
 layout-eco: $(PD_DIR)/7_eco.odb
 layout-final: $(PD_DIR)/8_final.odb
-layout-views: $(PD_DIR)/$(DESIGN)_SS.lib $(PD_DIR)/$(DESIGN)_FF.lib
+layout-views: $(VIEWS)
 
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and fails the target on a miss or when it cannot run.

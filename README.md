@@ -86,9 +86,9 @@ needs and does not contain. `build/` may be a link to a cache folder.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; synthesis; the flow through placement; the equivalence proof of the placed netlist; the early sign-off on the placed DEF; the floorplan and scan check |
 | `make synth` | netlist in `build/synth/` |
-| `make views` | every layout stage to the final database, GDS, netlist, SPEF, LEF and Liberty at SS and FF in `build/pd/` |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | rebuilds what changed and runs the whole sign-off, both power variants and the project's checks |
+| `make views` | every layout stage to the final database, GDS, netlist, SPEF, LEF, SDC and Liberty of each mode at SS and FF in `build/pd/` |
+| `make handoff` | the hand-off set in `build/handoff/` (GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, SDC of each mode, power figures, manifest); it reads the power runs' reports |
+| `make signoff` | rebuilds what changed, runs the whole sign-off, both power variants and the project's checks, then builds the hand-off set; `SIGNOFF_FLAGS=--release` gives the release run |
 | `make model` | the Murphi models (outside CI) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
