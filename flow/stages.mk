@@ -100,7 +100,7 @@ layout-views: $(VIEWS)
 
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and fails the target on a miss or when it cannot run.
-LAYOUT_CHECKS := clock-tree slvt hold-buffers utilization
+LAYOUT_CHECKS := clock-tree slvt hold-buffers utilization shift-timing
 .PHONY: $(LAYOUT_CHECKS:%=check-%) check-reset-x check-scan-shift checks
 
 $(LAYOUT_CHECKS:%=check-%): check-%: $(PD_DIR)/8_final.odb
@@ -126,6 +126,16 @@ checks:
 	done; \
 	echo "project checks: $$failed failed"; \
 	test $$failed -eq 0
+
+# CLOCK AND SLACK REPORT
+# Insertion delay of each clock and the worst slack at the ports and inside, for the integration notes.
+REPORT_DIR ?= $(BUILD)/reports
+
+.PHONY: report-clocks
+report-clocks: $(PD_DIR)/8_final.odb
+	@mkdir -p $(REPORT_DIR)
+	CHECK_DB=$(PD_DIR)/8_final.odb REPORT_DIR=$(REPORT_DIR) $(PIN) \
+	  $(call run_layout,scripts/report_clocks.tcl,$(REPORT_DIR)/report_clocks.log)
 
 # PICTURE
 # The final layout as the README's picture, drawn from its DEF by the open viewer and cut to 16 colours.
