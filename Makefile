@@ -116,18 +116,26 @@ handoff: layout-final layout-views
 	$(PYTHON) scripts/handoff.py --design $(DESIGN) --layout $(PD_DIR) --reports $(SIGNOFF_REPORTS) \
 	  --out $(HANDOFF_DIR)
 
-# Every step runs to its end, and the target fails if any of them did. SIGNOFF_FLAGS=--release gives the
-# release run.
+# Every step runs to its end, and the target fails if any of them did. The two power variants run beside
+# the whole sign-off, each with its own folder and log. SIGNOFF_FLAGS=--release gives the release run.
 signoff:
 	@failed=0; \
 	step() { \
 	  echo "=== $$1"; shift; \
 	  if "$$@"; then :; else failed=$$((failed + 1)); echo "=== FAILED: $$*"; fi; \
 	}; \
+	finish() { \
+	  wait $$1; local status=$$?; cat $$2; return $$status; \
+	}; \
 	step "final layout and views" $(MAKE) --no-print-directory layout-final layout-views; \
+	mkdir -p $(SIGNOFF_REPORTS); \
+	signoff run signoff/power_func.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_func \
+	  > $(SIGNOFF_REPORTS)/power_func.log 2>&1 & func_pid=$$!; \
+	signoff run signoff/power_shift.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_shift \
+	  > $(SIGNOFF_REPORTS)/power_shift.log 2>&1 & shift_pid=$$!; \
 	step "sign-off" signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); \
-	step "power in function" signoff run signoff/power_func.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_func; \
-	step "power in shift" signoff run signoff/power_shift.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_shift; \
+	step "power in function" finish $$func_pid $(SIGNOFF_REPORTS)/power_func.log; \
+	step "power in shift" finish $$shift_pid $(SIGNOFF_REPORTS)/power_shift.log; \
 	step "project checks" $(MAKE) --no-print-directory checks; \
 	step "hand-off" $(MAKE) --no-print-directory handoff; \
 	echo "sign-off: $$failed failed"; \
