@@ -211,3 +211,29 @@ and a free list, and settled several open points. It was reviewed the same way.
      - None: the interface description states this outcome, since the master that
        was reset cannot know whether its write acted.
      - ``resets``
+
+Found in the shift power analysis
+=================================
+
+A reading of the shift run on the final netlist found one more case. The
+architecture is unchanged, since the specification already states the ring's rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The shift-phase ring has no reset and loads group 0 only on a tclk edge with
+       ``scan_en`` low. A tester that raises ``scan_en`` before any tclk edge after
+       power-up shifts with the ring's random start value: all four groups on one
+       edge (100% of the scan flops instead of 25%), or none.
+     - moderate
+     - None in the frozen RTL. The test set-up gives at least two tclk edges with
+       ``scan_en`` low before the first shift (integration notes, test), as every
+       capture cycle also does.
+     - ``shift`` (two edges before the shift), netlist scan shift check (four)

@@ -244,7 +244,9 @@ tclk       10.0 ns capture, 2.5 ns     every register in the test modes
   clocks.
 - ``shift_phase`` is a one-hot ring of four non-scan flops on the tclk pin, held at
   group 0 while ``scan_en`` is 0. Each group therefore shifts on every fourth tclk
-  edge, one edge after the group before it, and all groups capture together.
+  edge, one edge after the group before it, and all groups capture together. The
+  ring has no reset, so the test set-up must give at least one tclk edge with
+  ``scan_en`` low before the first shift after power-up.
 - Each group holds 25% of the scan flops, within 1%, spread over the die. Groups
   are assigned to clock gates by the flow after placement. No chain crosses
   between groups. There are 16 chains, four per group, balanced to one flop and
@@ -358,6 +360,22 @@ VDD and 0.77% on VSS. Sign-off on pd-05, with the workload's activity and the bu
 sources, gives 1.49% on VDD and 1.89% on VSS in function at 69.0 mW. The smaller
 die of the frozen outline has fewer bumps than pd-02's, which gave 1.43%. These are
 estimates, since they rest on the specification's fixed macro power.
+
+Shift power is taken from the testbench's shift run, over 4,400 tclk edges of random
+data after every chain has been filled end to end. The run signoff-05 gives:
+
+========  ========  ========  ========  ========  ========  =======  =======
+Mode      Total     Clock     Flops     Logic     Macros    VDD      VSS
+========  ========  ========  ========  ========  ========  =======  =======
+function  68.95 mW  5.01 mW   3.71 mW   3.31 mW   56.92 mW  1.49%    1.89%
+shift     10.73 mW  1.17 mW   2.99 mW   2.63 mW   3.95 mW   0.13%    0.22%
+========  ========  ========  ========  ========  ========  =======  =======
+
+The macro column holds each register file's typical Liberty power plus the fixed
+figure. Shift draws less than function, so the risk that random shift data draws more
+does not arise here: each group shifts at 100 MHz and the macros are idle. Function
+leaves 0.51 points of the 2.4% limit on VSS, and shift 2.18. The earlier shift figure
+of 16.6 mW was taken over the whole shift run, whose chains were never loaded.
 
 RTL freeze
 ==========

@@ -1,5 +1,7 @@
 name,figure,value
 knysna_bin,bench_flush_latency_cycles,10
+knysna_bin,bench_shift_window_end_ns,22069
+knysna_bin,bench_shift_window_start_ns,11069
 knysna_bin,bench_sliver_layer_cycles,176
 knysna_bin,bench_triangles_per_kcycle,1000
 knysna_bin,bench_workload_end_ns,5585
