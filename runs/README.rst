@@ -22,9 +22,12 @@ pd-04       2026-12-20  final and views     +10.8     0         +8.9          0 
 pd-05       2026-12-20  final and views     +3.4      0         +8.6          0         0      14,376 (52.7% of the core, 516 rows)
 signoff-03  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05: SIGNOFF PASS
 signoff-04  2026-12-20  make signoff        +11.7     0         +8.8          0         0      pd-05 rebuilt clean: SIGNOFF PASS
+signoff-05  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05, shift window: SIGNOFF PASS
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. pd-04 and
 pd-05 share one record (``pd-05.rst``). Slack in the pd rows is the layout tool's own figure after
 the ECO, and in the signoff rows the sign-off command's. ``signoff.csv`` holds the main figures of
-signoff-03, written by the sign-off command's ``--record``.
+signoff-05, written by the sign-off command's ``--record``. The hold column of the signoff rows is
+the sign-off command's; in shift it times no scan flop, and the project's shift timing check gives
++8.6 ps there on pd-05 (``signoff-05.rst``).

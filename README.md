@@ -18,15 +18,20 @@ the east third.
 
 ## Status
 
-**Signed off.** The whole sign-off run signoff-03 on the layout pd-05 gives
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable), and both power variants pass. pd-05 was built at commit 1f2dd83.
-`make signoff` on a clean checkout of commit 08f100b (run signoff-04) rebuilt the
-same layout, with the same DEF, netlist and GDS geometry, and gave SIGNOFF PASS with
-29 checks, the record check against `runs/signoff.csv` included. The figures below
-come from those runs, each with a record in `runs/`. The RTL is frozen
-(specification, RTL freeze) and the outline is fixed at 198.072 x 141.480 um.
-`signoff/pending` is empty.
+**Signed off, with one tool item open.** The whole sign-off run signoff-05 on the layout
+pd-05 gives SIGNOFF PASS (28 checks passed, the outline's die-area goal among them;
+frozen, antenna, rebuilt, levels, faults and record not applicable), and both power
+variants pass beside it. pd-05 was built at commit 1f2dd83 and signoff-05 ran at commit
+56a1768. `make signoff` on a clean checkout (signoff-04) rebuilt the same layout, with
+the same DEF, netlist and GDS geometry. The RTL is frozen (specification, RTL freeze)
+and the outline is fixed at 198.072 x 141.480 um.
+
+`signoff/pending` holds one tool item. In shift the sign-off timer holds every clock
+gate's output at 0, because the gate's functional enable is constant there although its
+test enable toggles, so it clocks 14 registers and none of the 17,267 scan flops. The
+project's shift timing check (`make check-shift-timing`) stands in for it, with +685.6
+ps of setup at SS and +8.6 ps of hold at FF on pd-05; the sign-off times chain hold in
+capture as well.
 
 Every project check passes on pd-05 (`make checks`), and CI (`make ci`) passes on a
 clean checkout. What stays open is listed in the run records: six mutants survive
@@ -37,27 +42,31 @@ rest on their typical-only timing view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, small triangles | 1,000 per 1,000 cycles | 1,000 (sustained, full-screen layers and sliver layer) | signoff-03, bench `workload` |
-| Port to flush write | 14 cycles | 10 | signoff-03, bench `latency` |
-| Setup, func / capture / shift at SS | 0 ps | +11.7 / +30.1 / +818.6 ps | signoff-03 |
-| Hold, func / capture / shift, worst corner | 0 ps | +8.8 / +8.8 / +13.3 ps (FF) | signoff-03 |
+| Throughput, small triangles | 1,000 per 1,000 cycles | 1,000 (sustained, full-screen layers and sliver layer) | signoff-05, bench `workload` |
+| Port to flush write | 14 cycles | 10 | signoff-05, bench `latency` |
+| Setup, func / capture at SS | 0 ps | +11.7 / +30.1 ps | signoff-05 |
+| Setup, shift at SS (scan chains) | 0 ps | +685.6 ps | pd-05, shift timing check |
+| Hold, func / capture at FF | 0 ps | +8.8 / +8.8 ps | signoff-05 |
+| Hold, shift at FF (scan chains) | 0 ps | +8.6 ps | pd-05, shift timing check |
 | gclk insertion at SS | 350 ps | 308.3 ps | pd-05, project check |
 | gclk skew at SS | 80 ps | 52.0 ps | pd-05, project check |
 | Utilization of the routed design | 53% | 52.7% | pd-05, project check |
-| Outline | 1.4:1, rectangular | 198.072 x 141.480 um (1.400), die 28,023 um2 | pd-05 |
+| Outline | 1.4:1, rectangular, die 28,022 to 28,025 um2 | 198.072 x 141.480 um (1.400), die 28,023 um2 | signoff-05, goals |
 | SLVT share of cells | 28% | 0% | pd-05, project check |
 | Hold buffers, share of cell area | under 8% | 2.80% | pd-05, project check |
-| Static IR drop in function, SS | 2.4% (3% at 1.25x) | 1.89% at 69.0 mW (estimate) | signoff-03, power_func |
-| Static IR drop in shift, SS | 2.4% (3% at 1.25x) | 0.38% at 16.6 mW (estimate) | signoff-03, power_shift |
+| Static IR drop in function, SS (VDD / VSS) | 2.4% (3% at 1.25x) | 1.49% / 1.89% at 68.95 mW (estimate) | signoff-05, power_func |
+| Static IR drop in shift, SS (VDD / VSS) | 2.4% (3% at 1.25x) | 0.13% / 0.22% at 10.73 mW (estimate) | signoff-05, power_shift |
 | Scan flops clocked by one tclk edge | 27% | 25.0% | pd-05, scan shift simulation |
-| Memory BIST in final-netlist simulation | passes | passes | signoff-03, gatesim |
-| Signal layers | M1 to M7 | M1 to M7 | signoff-03, routing |
+| Memory BIST in final-netlist simulation | passes | passes | signoff-05, gatesim |
+| Signal layers | M1 to M7 | M1 to M7 | signoff-05, routing |
 | Placed instances (planned size) | about 50,000 | 62,877 cells and macros | pd-05 |
 
-Figures that rest on the register file's typical-only timing view, and the IR drop,
-which counts each macro at the specification's fixed power, are estimates. The
-sign-off command `signoff` is a tool that the project needs; `make signoff` runs it
-with both power variants and the project's checks.
+The shift power is taken over 4,400 tclk edges of random data after every chain is
+full; shift draws less than function. Figures that rest on the register file's
+typical-only timing view, and the IR drop, which counts each macro's typical Liberty
+power plus the specification's fixed figure, are estimates. The sign-off command
+`signoff` is a tool that the project needs; `make signoff` runs it with both power
+variants and the project's checks, and builds the hand-off set.
 
 ## Layout of the repository
 
@@ -70,7 +79,7 @@ with both power variants and the project's checks.
 | `tb/`, `tests/` | self-checking testbench, generated test cases, test notes |
 | `constraints/` | SDC by mode: `func.sdc`, `capture.sdc`, `shift.sdc` |
 | `flow/` | layout scripts by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing, views |
-| `scripts/` | the project's own checks (floorplan, clock tree, SLVT, hold buffers, utilization, four-state reset, scan shift) |
+| `scripts/` | the project's own checks (floorplan, clock tree, SLVT, hold buffers, utilization, shift timing, four-state reset, scan shift), the clock report and the hand-off script |
 | `signoff/` | sign-off configurations, the locked limits, bump sources, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
