@@ -173,8 +173,8 @@ shift     10.73 mW        0.13%          0.22%          signoff-05
 The drop is static, at SS, from the sources above. In function the worst points are
 9.4 mV at ``u_bank[5]`` on VDD and 11.9 mV at ``u_bank[2]`` on VSS. Static drop is
 linear in current, so at 1.25 times the power the function drop is 1.87% on VDD and
-2.36% on VSS, and the shift drop is 1.25 times the figures in the table. The limit is
-3% at 1.25 times the power.
+2.36% on VSS, and the shift drop is 0.17% on VDD and 0.27% on VSS. The limit is 3% at
+1.25 times the power.
 
 Each register file counts the specification's 2 mW in function and 0.2 mW in shift, on
 top of its typical Liberty view, so both power figures and all drops are estimates. In
