@@ -23,6 +23,7 @@ pd-05       2026-12-20  final and views     +3.4      0         +8.6          0 
 signoff-03  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05: SIGNOFF PASS
 signoff-04  2026-12-20  make signoff        +11.7     0         +8.8          0         0      pd-05 rebuilt clean: SIGNOFF PASS
 signoff-05  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05, shift window: SIGNOFF PASS
+signoff-06  2026-12-20  release 1.0         +11.7     0         +8.8          0         0      pd-05 clean, --release: PASS
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. pd-04 and

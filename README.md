@@ -16,6 +16,30 @@ macros stand along the north and south edges of the middle third and the replay
 macros in the east third. The front end fills the west third and the flush writer
 the east third.
 
+## Release 1.0
+
+Release 1.0 is commit 27d8b7b. One `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of it, with an empty build folder and HOME (run signoff-06, `runs/signoff-06.rst`),
+rebuilt the layout pd-05 and gave SIGNOFF PASS with `--release`, 28 checks passed; both
+power variants and every project check passed, and the hand-off set was built.
+
+| Exit criterion of the specification | Result | Run |
+|---|---|---|
+| Setup and hold closed in all three modes | setup +11.7 / +30.1 / +818.6 ps at SS, hold +8.8 / +8.8 / +13.3 ps at FF (func, capture, shift) | signoff-06, slack |
+| ... including the scan chains and paths between shift groups in shift | setup +685.6 ps, hold +8.6 ps, all 17,267 scan flops on tclk | signoff-06, shift timing check |
+| No tclk edge clocks more than 27% of the scan flops | 25.0%, 16 of 16 chains shift end to end in the final netlist | signoff-06, scan shift check |
+| IR drop within 3% on both rails at 1.25x, function | 1.86% / 2.36% (1.49% / 1.89% at 68.95 mW, estimate) | signoff-06, power_func |
+| IR drop within 3% on both rails at 1.25x, shift | 0.17% / 0.27% (0.13% / 0.22% at 10.73 mW, estimate) | signoff-06, power_shift |
+| Memory BIST passes in final-netlist simulation | passes from three random starts and all ones | signoff-06, gatesim |
+| Handed over: GDS, LEF, timing models at both corners, final netlist, macro power figures | 14 files in `build/handoff/` with `MANIFEST.rst`, Liberty of each mode at SS and FF, SPEF and SDC of each mode | signoff-06, hand-off |
+
+What was not judged stays open: the sign-off command does not time the scan chains in
+shift (a tool item in `signoff/pending`, for which the project's shift timing check
+stands in), its DRC ran on 60 of the die's 300 windows, 96 of 53,788 compare points of
+the RTL check rest on random cycles, and the register file has only a typical timing
+view and counts at its Liberty power plus the specification's fixed figure. The hand-off
+files are listed in the integration notes.
+
 ## Status
 
 **Signed off, with one tool item open.** The whole sign-off run signoff-05 on the layout
@@ -23,7 +47,8 @@ pd-05 gives SIGNOFF PASS (28 checks passed, the outline's die-area goal among th
 frozen, antenna, rebuilt, levels, faults and record not applicable), and both power
 variants pass beside it. pd-05 was built at commit 1f2dd83 and signoff-05 ran at commit
 56a1768. `make signoff` on a clean checkout (signoff-04) rebuilt the same layout, with
-the same DEF, netlist and GDS geometry. The RTL is frozen (specification, RTL freeze)
+the same DEF, netlist and GDS geometry, and so did the release run signoff-06 at
+commit 27d8b7b, with the same figures. The RTL is frozen (specification, RTL freeze)
 and the outline is fixed at 198.072 x 141.480 um.
 
 `signoff/pending` holds one tool item. In shift the sign-off timer holds every clock
