@@ -12,7 +12,10 @@ gave::
   PASS  goals        4 of 4 items passed, 0 s
   N/A   record       20 figures were written to runs/signoff.csv, not compared
 
-Both power variants ran beside it with ``--only power,ir`` and passed.
+Both power variants ran beside it with ``--only power,ir`` and passed. A first whole run on
+commit 300478e was stopped after 20 minutes, with every check so far passing, once the
+shift power window showed that the bench did not shift (below); its bench, gatesim,
+mutants and power no longer applied.
 
 Shift power window
 ==================
