@@ -47,6 +47,7 @@ synth: $(SYNTH_NETLIST)
 # The floorplan and placement scripts start from the netlist and the previous stage's database in PD_DIR.
 # Placement writes 2_global_place, 3_repair_design and 4_placed; the stages after it are in flow/stages.mk.
 include flow/stages.mk
+include eco/eco.mk
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/pdn.tcl $(SDC_FUNC)
 PLACE_INPUTS := flow/place.tcl flow/setup.tcl flow/scan.tcl $(SDC_FUNC)
@@ -116,30 +117,9 @@ handoff: layout-final layout-views
 	$(PYTHON) scripts/handoff.py --design $(DESIGN) --layout $(PD_DIR) --reports $(SIGNOFF_REPORTS) \
 	  --out $(HANDOFF_DIR)
 
-# Every step runs to its end, and the target fails if any of them did. The two power variants run beside
-# the whole sign-off, each with its own folder and log. SIGNOFF_FLAGS=--release gives the release run.
-signoff:
-	@failed=0; \
-	step() { \
-	  echo "=== $$1"; shift; \
-	  if "$$@"; then :; else failed=$$((failed + 1)); echo "=== FAILED: $$*"; fi; \
-	}; \
-	finish() { \
-	  wait $$1; local status=$$?; cat $$2; return $$status; \
-	}; \
-	step "final layout and views" $(MAKE) --no-print-directory layout-final layout-views; \
-	mkdir -p $(SIGNOFF_REPORTS); \
-	signoff run signoff/power_func.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_func \
-	  > $(SIGNOFF_REPORTS)/power_func.log 2>&1 & func_pid=$$!; \
-	signoff run signoff/power_shift.toml --only power,ir --out $(SIGNOFF_REPORTS)/power_shift \
-	  > $(SIGNOFF_REPORTS)/power_shift.log 2>&1 & shift_pid=$$!; \
-	step "sign-off" signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); \
-	step "power in function" finish $$func_pid $(SIGNOFF_REPORTS)/power_func.log; \
-	step "power in shift" finish $$shift_pid $(SIGNOFF_REPORTS)/power_shift.log; \
-	step "project checks" $(MAKE) --no-print-directory checks; \
-	step "hand-off" $(MAKE) --no-print-directory handoff; \
-	echo "sign-off: $$failed failed"; \
-	test $$failed -eq 0
+# The release is the functional ECO on release 1.0's database (eco/eco.mk): make signoff builds release
+# 1.0's layout, applies the ECO and signs off the result. SIGNOFF_FLAGS=--release gives the release run.
+signoff: eco-signoff
 
 # PROTOCOL MODELS
 ifneq ($(wildcard model/murphi/model.mk),)
@@ -165,6 +145,10 @@ ci:
 	  else failed=$$((failed + 1)); echo "=== $$name: FAILED"; fi; \
 	}; \
 	step function signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR); \
+	step eco-sources $(MAKE) --no-print-directory eco-src; \
+	step eco-shift-groups $(MAKE) --no-print-directory check-shift-groups CHECK_DIR=$(BUILD)/checks; \
+	step eco-function signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants,faults \
+	  --out $(CI_SIGNOFF_DIR)-eco; \
 	step synthesis $(MAKE) --no-print-directory synth; \
 	step placement $(MAKE) --no-print-directory place; \
 	step equivalence $(MAKE) --no-print-directory equivalence; \

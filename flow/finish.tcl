@@ -1,4 +1,7 @@
 set start_stage 7_eco
+if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
+  set start_stage $::env(FINISH_FROM)
+}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/routing.tcl
 

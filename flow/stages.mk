@@ -37,12 +37,16 @@ $(PD_DIR)/7_eco.odb: $(PD_STAMPS)/eco.hash
 	@mkdir -p $(PD_LOGS)
 	$(PIN) $(call run_layout,flow/eco.tcl,$(PD_LOGS)/7_eco.log)
 
-$(PD_STAMPS)/final.hash: $(PD_DIR)/7_eco.odb FORCE
-	$(call content_stamp,$(PD_STAMPS)/eco.hash flow/finish.tcl flow/merge_gds.py $(LAYOUT_SHARED))
+# The final stage finishes the timing ECO's database, or in a functional ECO's folder that ECO's own.
+FINAL_FROM ?= 7_eco
+FINAL_FROM_STAMP ?= eco
+
+$(PD_STAMPS)/final.hash: $(PD_DIR)/$(FINAL_FROM).odb FORCE
+	$(call content_stamp,$(PD_STAMPS)/$(FINAL_FROM_STAMP).hash flow/finish.tcl flow/merge_gds.py $(LAYOUT_SHARED))
 
 $(PD_DIR)/8_final.odb: $(PD_STAMPS)/final.hash
 	@mkdir -p $(PD_LOGS)
-	$(PIN) $(call run_layout,flow/finish.tcl,$(PD_LOGS)/8_final.log)
+	FINISH_FROM=$(FINAL_FROM) $(PIN) $(call run_layout,flow/finish.tcl,$(PD_LOGS)/8_final.log)
 
 # TIMING VIEWS
 # One Liberty view for each mode at each corner, named $(DESIGN)_MODE_SS.lib and _FF.lib. A mode's views
@@ -112,6 +116,15 @@ $(LAYOUT_CHECKS:%=check-%): check-%: $(PD_DIR)/8_final.odb
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/check_reset_x.py --netlist $(PD_DIR)/8_final.v --work $(CHECK_DIR)/reset_x
+
+# The shift group check simulates the ECO's copy of the RTL (make eco-src), or the RTL in RTL_DIR. It has
+# no prerequisite, so that a planted fault in that copy is checked as it stands.
+RTL_DIR ?= build/eco/src/rtl
+
+.PHONY: check-shift-groups
+check-shift-groups:
+	@mkdir -p $(CHECK_DIR)
+	$(PIN) $(PYTHON) scripts/check_shift_groups.py --rtl $(RTL_DIR) --work $(CHECK_DIR)/shift_groups
 
 check-scan-shift: $(PD_DIR)/8_final.odb
 	@mkdir -p $(CHECK_DIR)
