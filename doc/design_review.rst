@@ -233,7 +233,11 @@ architecture is unchanged, since the specification already states the ring's rul
        power-up shifts with the ring's random start value: all four groups on one
        edge (100% of the scan flops instead of 25%), or none.
      - moderate
-     - None in the frozen RTL. The test set-up gives at least two tclk edges with
-       ``scan_en`` low before the first shift (integration notes, test), as every
-       capture cycle also does.
-     - ``shift`` (two edges before the shift), netlist scan shift check (four)
+     - Release 1.1, by a functional ECO: the ring became a two-bit count decoded to
+       four enables, so every state of its flops enables exactly one group, and an
+       edge with ``scan_en`` low still selects group 0 first (specification, RTL
+       freeze). Release 1.0 relied on the test set-up alone.
+     - ``shift`` (``scan_en`` raised before any tclk edge, one group an edge seen at
+       the outputs), netlist scan shift check (every start state of the phase
+       flops, which fails on release 1.0's netlist), planted faults in the phase
+       logic and the clock gate

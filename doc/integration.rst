@@ -6,11 +6,13 @@ Knysna-BIN is placed six times on the GPU, once per graphics cluster. Each copy 
 flat hard block of 198.072 x 141.480 um in ASAP7, with its own clock tree, power grid
 and scan chains. These notes list what the chip must provide and what it may rely on.
 
-Every figure names the run that made it. pd-05 is the routed layout that was signed
-off, and the clock and slack report (``make report-clocks``) on that layout carries
-the same name. signoff-05 is the last whole sign-off run on pd-05, with the power runs
-beside it. Figures that rest on the register file's typical-only timing view, or on the
-fixed macro power, are estimates.
+Every figure names the run that made it. Release 1.1 is the layout eco-01, the
+shift-phase ECO on release 1.0's routed layout pd-05, from which it differs in ten
+cells and the nets around them. Where the notes give a pd-05 figure, the clock and
+slack report (``make report-clocks``) on eco-01 gives the same one, and figures that
+moved are given for both. signoff-07 is the whole sign-off run on eco-01 and signoff-05
+the last one on pd-05, each with the power runs beside it. Figures that rest on the
+register file's typical-only timing view, or on the fixed macro power, are estimates.
 
 Clocks and resets
 =================
@@ -31,13 +33,14 @@ Clock    Mode     Sinks           Count   SS, ps (earliest, mean,    FF, ps (ear
 gclk     func     flops           17,197  232.2, 270.7, 308.3        141.6, 164.1, 187.4
 gclk     func     register files  24      219.1, 265.5, 296.3        134.6, 160.3, 177.1
 cfg_clk  func     flops           80      130.0, 145.3, 165.9        77.2, 87.5, 103.2
-tclk     capture  flops           17,281  269.9, 312.0, 353.3        166.4, 190.9, 219.0
+tclk     capture  flops           17,279  269.9, 312.0, 353.3        166.4, 190.9, 219.0
 tclk     capture  register files  24      256.9, 306.9, 341.3        159.5, 187.2, 205.8
-tclk     shift    flops           17,281  269.9, 312.0, 353.3        166.4, 190.9, 219.0
+tclk     shift    flops           17,279  269.9, 312.0, 353.3        166.4, 190.9, 219.0
 =======  =======  ==============  ======  =========================  =========================
 
-All figures are from pd-05. The register-file count is the write and read clock pins
-of the twelve macros.
+All figures are from pd-05 and equal on eco-01, whose tclk count is two lower (17,281
+on pd-05), since two phase flops replaced the four ring flops. The register-file count
+is the write and read clock pins of the twelve macros.
 
 - The neighbours balance their gclk roots to the mean arrival at the flops, 270.7 ps
   at SS and 164.1 ps at FF. The triangle and L2 port budgets are set against that mean.
@@ -104,7 +107,7 @@ The L2 slice must grant credits only while ``l2_link_up`` is high, and never mor
 Slack at the ports and inside
 =============================
 
-The slack that the block leaves comes from the clock and slack report on pd-05, with
+The slack that the block leaves comes from the clock and slack report on eco-01, with
 the derates of the constraints (5% on cells and nets, 10% on the register file).
 
 Setup is at SS and hold at FF, in ps:
@@ -113,9 +116,9 @@ Setup is at SS and hold at FF, in ps:
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       36.2        17.0        693.3       17.4        13.5        23.4
-Register to output      161.8       6,936.2     685.6       35.5        38.9        230.2
-Register to register    3.4         9,094.4     1,446.4     8.6         8.6         8.6
+Input to register       37.8        17.0        693.7       18.2        13.9        23.4
+Register to output      170.1       6,935.5     685.6       36.3        39.2        230.2
+Register to register    3.4         9,094.4     1,360.1     8.6         8.6         8.6
 Reset pins              142.3       142.3       891.7       none        none        83.5
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
@@ -127,17 +130,21 @@ Reset pins              142.3       142.3       891.7       none        none    
   the scan input of ``g_append[6].u_append_bank.g_entry[23].entry[10]``.
 - In capture the worst input path is ``rst_n``, which drives the domain reset directly
   in test mode and is bounded to 909 ps.
+- In shift the tightest register-to-register setup is the test enable of a clock gate,
+  from the phase count. On pd-05 it read 1,446.4 ps from the ring.
+- The same report on pd-05 read 36.2, 161.8, 17.4, 35.5, 13.5 and 38.9 ps in the port
+  rows that moved. The sign-off command reads the same port slack on both layouts.
 - Flat timing at the chip can read hold inside the block a few ps worse than the block
   alone. The chip should leave that margin and not count on the 8.6 ps in full.
 
-These figures are the layout tool's, on the layout's own extraction. signoff-05
+These figures are the layout tool's, on the layout's own extraction. signoff-07
 extracts again and reads +11.7 ps of setup and +8.8 ps of hold inside the block,
 within 8.3 ps of ours. Its port paths read up to 33 ps more than ours, and we give the
 smaller figures.
 
 The sign-off timer stops tclk at every clock gate whose functional enable is held low,
-which in shift is every gate. signoff-05 therefore times only the 14 ungated registers
-in shift (+818.6 ps setup, +13.3 ps hold), and the shift column above is the only
+which in shift is every gate. signoff-07 therefore times only the 12 ungated registers
+in shift (+818.6 ps setup, +13.0 ps hold), 14 with the ring on pd-05, and the shift column above is the only
 timing of the chains and scan ports at 400 MHz. The project's shift timing check
 (``make check-shift-timing``) times every scan flop on tclk in shift and stands in for
 sign-off there. Hold along the chains is also timed by sign-off in capture, where every
@@ -155,7 +162,7 @@ y = 70.740 + 50 j um, and the VSS bumps 25 um further in both.
 
 Each bump has a 16 um pad, which feeds the block's M9 straps of its net that cross it,
 at their crossings with the M8 straps of the same net. These points are the sources of
-the IR analysis. On pd-05 there are 88 points under 15 VDD bumps and 72 under 12 VSS
+the IR analysis. On pd-05 and eco-01 there are 88 points under 15 VDD bumps and 72 under 12 VSS
 bumps (``make power-sources``). M8 and M9 carry only power inside the block, and its
 signals stay on M1 to M7.
 
@@ -166,8 +173,8 @@ another phase, so the chip must keep this one.
 ========  ==============  =============  =============  =============
 Mode      Power at SS     VDD drop       VSS drop       Run
 ========  ==============  =============  =============  =============
-function  68.95 mW        1.49%          1.89%          signoff-05
-shift     10.73 mW        0.13%          0.22%          signoff-05
+function  68.95 mW        1.49%          1.89%          signoff-07 (signoff-05 equal)
+shift     10.73 mW        0.13%          0.22%          signoff-07 (signoff-05 equal)
 ========  ==============  =============  =============  =============
 
 The drop is static, at SS, from the sources above. In function the worst points are
@@ -198,7 +205,7 @@ in shift. tclk runs at 100 MHz in capture and at 400 MHz in shift. In test mode 
 reset pin drives its domain reset directly.
 
 The 17,267 scan flops form 16 chains, ``scan_in[k]`` to ``scan_out[k]``, in four shift
-groups of four chains (pd-05):
+groups of four chains (pd-05, unchanged in eco-01):
 
 =====  ========  ===============================  ==========
 Group  Chains    Lengths (flops)                  Scan flops
@@ -209,11 +216,14 @@ Group  Chains    Lengths (flops)                  Scan flops
 3      12 to 15  1,079, 1,079, 1,079, 1,079       4,316
 =====  ========  ===============================  ==========
 
-A one-hot ring holds group 0 while ``scan_en`` is low. The ring has no reset, so after
-power-up the tester must give at least one tclk edge with ``scan_en`` low before the
-first shift. Otherwise the ring keeps its random start value, and all four groups can
-shift on one edge. Counted from the first tclk edge
-with ``scan_en`` high, group *g* shifts on edges *g* + 1, *g* + 5, *g* + 9 and so on.
+A two-bit phase count selects one group on each tclk edge in shift, and a tclk edge
+with ``scan_en`` low clears it to group 0. Counted from the first tclk edge with
+``scan_en`` high after such an edge, group *g* shifts on edges *g* + 1, *g* + 5,
+*g* + 9 and so on. After power-up the tester gives one tclk edge with ``scan_en`` low
+before the first shift, as every capture edge also does. That edge fixes the group
+order only: from any start state of the count, each tclk edge shifts exactly one
+group, so the current step stays at a quarter of the scan flops (release 1.0, whose
+one-hot ring had no reset, needed the edge for that too).
 The longest chain holds 1,080 flops, so the load of a pattern needs 4,319 edges. We
 give the tester 4,320 shift edges a pattern (1,080 times 4), which also unload the
 previous pattern. ``scan_en`` then falls, and one capture edge follows in capture mode,
@@ -223,16 +233,21 @@ where all groups capture together.
   inverted once per flop. ``scan_out[k]`` is the last flop's output gated by
   ``test_mode``, and stays 0 in function.
 - No tclk edge clocks more than 4,317 of the 17,267 scan flops (25.0%, against 27%),
-  in the shift simulation of the final netlist of pd-05.
+  in the shift simulation of the final netlist of eco-01, from each of the four start
+  states of the phase count with ``scan_en`` high before the first edge. On pd-05 the
+  same simulation clocked up to all 17,267 from a ring with four ones.
 - The register files' enables are held low in shift. Memory BIST runs from the CONTROL
   register in function and reports one fail bit per macro.
 
 Hand-off files
 ==============
 
-``make handoff`` collects the hand-off set in ``build/handoff/``, from the final layout
-and the sign-off power runs on it. ``MANIFEST.rst`` in that folder gives each file's
-checksum and the stage and commit that made it.
+Release 1.1 is handed over from ``build/eco/handoff/``, which ``make signoff`` fills
+from the final layout of the functional ECO (``build/eco/pd/``) and the sign-off power
+runs on it (``make eco-handoff`` alone). The set has the same 14 files as release 1.0,
+whose ``make handoff`` still collects release 1.0's layout in ``build/handoff/``.
+``MANIFEST.rst`` in each folder gives each file's checksum and the stage and commit
+that made it.
 
 =====================================  ========================================  ======================
 File                                   Content                                   Made by

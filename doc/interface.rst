@@ -84,18 +84,18 @@ cfg_clk edge after that one. ``cfg_err`` is 1 when
 the access had no effect beyond an error bit: an unmapped address, a refused write,
 or a transfer cut by a gclk domain reset.
 
-=======  ==============  ====  ==============================================
-Index    Name            Reset Access
-=======  ==============  ====  ==============================================
-0x00     CONTROL         0     W: bit 0 START_PASS, bit 1 START_BIST; reads 0
-0x01     STATUS          0     R, and W1C on bits 6:1
-0x02     TARGET_WIDTH    0     RW, bits 12:0, pixels
-0x03     TARGET_HEIGHT   0     RW, bits 12:0, pixels
-0x04     LIST_BASE       0     RW, bits 31:4; bits 3:0 read 0
-0x05     LIST_STRIDE     0     RW, bits 3:0 (R); above 14 acts as 14
-0x06     DESC_BASE       0     RW, bits 31:4; bits 3:0 read 0
-0x07     DROP_COUNT      0     R, bits 15:0, batches dropped this pass, saturating
-=======  ==============  ====  ==============================================
+=======  ==============  =====  ==============================================
+Index    Name            Reset  Access
+=======  ==============  =====  ==============================================
+0x00     CONTROL         0      W: bit 0 START_PASS, bit 1 START_BIST; reads 0
+0x01     STATUS          0      R, and W1C on bits 6:1
+0x02     TARGET_WIDTH    0      RW, bits 12:0, pixels
+0x03     TARGET_HEIGHT   0      RW, bits 12:0, pixels
+0x04     LIST_BASE       0      RW, bits 31:4; bits 3:0 read 0
+0x05     LIST_STRIDE     0      RW, bits 3:0 (R); above 14 acts as 14
+0x06     DESC_BASE       0      RW, bits 31:4; bits 3:0 read 0
+0x07     DROP_COUNT      0      R, bits 15:0, batches dropped this pass, saturating
+=======  ==============  =====  ==============================================
 
 STATUS bits: 0 BUSY, 1 PASS_DONE, 2 BIST_DONE, 3 ERR_START, 4 ERR_SETUP,
 5 ERR_CREDIT, 6 OVERFLOW (a batch was dropped), 19:8 BIST_FAIL (bits 8 to 15 batch
@@ -160,5 +160,7 @@ Scan
 
 In shift (``test_mode`` = 1, ``scan_en`` = 1) the 16 chains run from ``scan_in[k]``
 to ``scan_out[k]``. Chains 4g to 4g+3 belong to shift group *g* and shift on every
-fourth tclk edge, group 0 on the first edge after ``scan_en`` rises. In capture
-(``scan_en`` = 0) all registers take their functional inputs on tclk.
+fourth tclk edge, group 0 on the first edge after ``scan_en`` rises, once a tclk edge
+with ``scan_en`` low has cleared the phase count. Each tclk edge shifts exactly one
+group from any state of the count. In capture (``scan_en`` = 0) all registers take
+their functional inputs on tclk.

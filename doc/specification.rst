@@ -239,14 +239,17 @@ tclk       10.0 ns capture, 2.5 ns     every register in the test modes
   ``test_mode`` is 1.
 - Every register sits behind a ``clock_gate`` (ICG). Its functional enable is the
   register's enable or its domain's reset, forced low while ``scan_en`` is 1. Its
-  test enable is ``shift_enable[g] = scan_en & shift_phase[g]`` of its shift group
-  *g*. Synchronizers, reset synchronizers and the shift-phase ring are on ungated
-  clocks.
-- ``shift_phase`` is a one-hot ring of four non-scan flops on the tclk pin, held at
-  group 0 while ``scan_en`` is 0. Each group therefore shifts on every fourth tclk
-  edge, one edge after the group before it, and all groups capture together. The
-  ring has no reset, so the test set-up must give at least one tclk edge with
-  ``scan_en`` low before the first shift after power-up.
+  test enable is ``shift_enable[g]`` of its shift group *g*, which is 1 when
+  ``scan_en`` is 1 and the shift phase equals *g*. Synchronizers, reset
+  synchronizers and the shift phase count are on ungated clocks.
+- ``shift_phase`` is a two-bit count in two non-scan flops on the tclk pin, decoded
+  to the four enables. It counts up on every tclk edge with ``scan_en`` high and
+  clears on an edge with ``scan_en`` low, so group 0 shifts on the first edge after
+  ``scan_en`` rises. Each group therefore shifts on every fourth tclk edge, one edge
+  after the group before it, and all groups capture together. Every value of the
+  count enables exactly one group, so no start state shifts two groups on one edge
+  or none, and the count needs no reset. Release 1.0 had a one-hot ring of four
+  flops here (see RTL freeze).
 - Each group holds 25% of the scan flops, within 1%, spread over the die. Groups
   are assigned to clock gates by the flow after placement. No chain crosses
   between groups. There are 16 chains, four per group, balanced to one flop and
@@ -262,8 +265,8 @@ tclk       10.0 ns capture, 2.5 ns     every register in the test modes
 Shift timing
 ------------
 
-The ring advances on every tclk edge while ``scan_en`` is 1. Group *g* shifts on
-the edge after the ring holds *g*. A chain link from group *g* into group *g+1*
+The phase count advances on every tclk edge while ``scan_en`` is 1. Group *g*
+shifts on the edge after the count holds *g*. A chain link from group *g* into group *g+1*
 would capture a value that its source shifted one edge before, so chains never
 cross groups. At 2.5 ns each group therefore shifts at 100 MHz, and no tclk edge
 clocks more than a quarter of the scan flops.
@@ -387,3 +390,18 @@ outline moved to the next smaller 1.4:1 die on the track grid: a die of
 198.072 x 141.480 um (28,023 um2, 1.400:1) and a core of 195.912 x 139.320 um
 (27,295 um2), which the routed design of pd-05 fills to 52.7%. Later changes to the
 RTL or the outline need a reason from a report, a review or a failing test.
+
+Release 1.0 is that frozen RTL on the layout pd-05. One change has been made since,
+as a functional ECO for release 1.1. The frozen RTL and its flow stay as they were,
+so that they rebuild release 1.0's database, and the change is a patch on a copy of
+the RTL with a layout script on that database (``eco/``).
+
+- ``shift_phase``: the one-hot ring became a two-bit count decoded to four enables.
+  The ring had no reset and loaded group 0 only on a tclk edge with ``scan_en`` low.
+  After a power-up with ``scan_en`` already high, or an upset ring flop during a
+  pattern's 4,320 shift edges, it could hold two or more ones and shift up to all
+  four groups on one edge (100% of the scan flops, the current step that the
+  stagger exists to prevent), or hold none and shift nothing, until the next capture
+  edge. Only the tester's set-up rule guarded against it (design review, row 25).
+  The count enables exactly one group from any state, keeps the group order, and
+  stays on the ungated tclk pin and out of the chains.
