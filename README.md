@@ -18,7 +18,7 @@ third and the flush writer the east third.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged v1.1. It is release 1.0 with one functional ECO, whose
+Release 1.1 is commit 82e162f (tag v1.1). It is release 1.0 with one functional ECO, whose
 reason is the design review's row 25. Release 1.0's shift-phase ring had no reset and
 loaded group 0 only on a tclk edge with `scan_en` low, so a tester that raised
 `scan_en` before any tclk edge, or an upset ring flop, could shift two to four groups
@@ -31,6 +31,32 @@ database; the change is a patch in `eco/` that make applies to a copy of the RTL
 a script on that database (run eco-01, `runs/eco-01.rst`): ten cells out and ten in,
 no other cell moved, 19 nets routed again.
 
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 82e162f, with an
+empty build folder and HOME (run signoff-08, `runs/signoff-08.rst`, 53 minutes), rebuilt
+release 1.0's layout (same final DEF as pd-05), applied the ECO (same final DEF as
+eco-01) and gave SIGNOFF PASS with `--release`: 30 checks passed, the record among them;
+both power variants, every project check and the shift group check passed, and the
+hand-off set was built in `build/eco/handoff/`.
+
+| Exit criterion | Result | Run |
+|---|---|---|
+| Setup and hold closed in all three modes | setup +11.7 / +30.1 / +818.6 ps at SS, hold +8.8 / +8.8 / +13.0 ps at FF (func, capture, shift) | signoff-08, slack |
+| ... including the scan chains and paths between shift groups in shift | setup +685.6 ps, hold +8.6 ps, all 17,267 scan flops on tclk | signoff-08, shift timing check |
+| No tclk edge clocks more than 27% of the scan flops | 25.0% from every start state of the phase count, group 0 first after an edge with `scan_en` low, 16 of 16 chains shift end to end in the final netlist | signoff-08, scan shift check |
+| One group on each tclk edge, in order, in the RTL | every start state, 1,179 clock gates | signoff-08, shift group check |
+| Release 1.0's layout kept | 10 cells out, 10 in, none moved or resized; ports, pins, outline, clock tree and M8/M9 unchanged but for the listed cells | signoff-08, frozen and goals |
+| IR drop within 3% on both rails at 1.25x, function | 1.87% / 2.36% (1.49% / 1.89% at 68.95 mW, estimate) | signoff-08, power_func_eco |
+| IR drop within 3% on both rails at 1.25x, shift | 0.17% / 0.27% (0.13% / 0.22% at 10.73 mW, estimate) | signoff-08, power_shift_eco |
+| Memory BIST passes in final-netlist simulation | passes from three random starts and all ones | signoff-08, gatesim |
+| Handed over: GDS, LEF, timing models at both corners, final netlist, macro power figures | 14 files in `build/eco/handoff/` with `MANIFEST.rst`, Liberty of each mode at SS and FF, SPEF and SDC of each mode | signoff-08, hand-off |
+
+What was not judged stays open: the sign-off command does not time the scan chains in
+shift (a tool item in `signoff/pending`, for which the project's shift timing check
+stands in), its DRC ran on 60 of the die's 300 windows, 96 of 53,788 compare points of
+the RTL check rest on random cycles, the equivalence checks hold `scan_en` at 0, and the
+register file has only a typical timing view and counts at its Liberty power plus the
+specification's fixed figure. The hand-off files are listed in the integration notes.
+
 Release 1.0 (commit 27d8b7b, tag v1.0, run signoff-06) stays buildable from its commit.
 
 ## Status
@@ -41,7 +67,9 @@ PASS: 30 checks passed, the frozen check against release 1.0's final DEF, the EC
 own targets, the outline's die-area goal and eight planted faults among them (antenna,
 rebuilt, levels and record not applicable, record because the run wrote the figures).
 Both power variants pass beside it, and every project check passes (`make eco-checks`).
-Release 1.0 (pd-05) was signed off by signoff-05 and its release run signoff-06. The
+The release run signoff-08 at commit 82e162f rebuilt the same layouts with the same
+figures. Release 1.0 (pd-05) was signed off by signoff-05 and its release run
+signoff-06. The
 RTL is frozen (specification, RTL freeze) but for the shift-phase ECO, and the outline
 is fixed at 198.072 x 141.480 um.
 
