@@ -326,9 +326,10 @@ passed = all(result[0] for result in results)
 worst = max(result[1] for result in results)
 fewest = min(result[2] for result in results)
 whole = sum(1 for result in results if not result[3])
+fewest_whole = len(chains) - max(len(result[3]) for result in results)
 share = 100.0 * worst / len(listed)
 print(f"{'PASS' if passed else 'FAIL'} scan_shift: {sum(result[0] for result in results)} of {len(results)} start states of "
       f"{label} pass; tclk edges clock {fewest} to {worst} of {len(listed)} scan flops ({share:.1f}% at most, "
-      f"limit {EDGE_LIMIT:.0f}%, and none may clock 0); {len(chains)} of {len(chains)} chains shift end to end "
+      f"limit {EDGE_LIMIT:.0f}%, and none may clock 0); at least {fewest_whole} of {len(chains)} chains shift end to end on their group's edges, all of them "
       f"from {whole} of {len(results)} start states")
 sys.exit(0 if passed else 1)
