@@ -25,13 +25,15 @@ signoff-04  2026-12-20  make signoff        +11.7     0         +8.8          0 
 signoff-05  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      pd-05, shift window: SIGNOFF PASS
 signoff-06  2026-12-20  release 1.0         +11.7     0         +8.8          0         0      pd-05 clean, --release: PASS
 eco-01      2026-12-20  functional ECO      +3.4      0         +8.6          0         0      14,376 (52.7%), 10 cells out, 10 in
+eco-trials  2026-12-20  sign-off (partial)  +11.7     0         +8.8          0         0      eco-01: frozen errors, gatesim failed
 signoff-07  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      eco-01: SIGNOFF PASS
 signoff-08  2026-12-20  release 1.1         +11.7     0         +8.8          0         0      eco-01 clean, --release: PASS
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
 shift-phase ECO of release 1.1 on pd-05's final database, signoff-07 its sign-off with
-``signoff/knysna_bin_eco.toml`` and signoff-08 the release run of 1.1. pd-04 and
+``signoff/knysna_bin_eco.toml`` and signoff-08 the release run of 1.1. eco-trials records the ECO's failed
+and partial group runs before signoff-07. pd-04 and
 pd-05 share one record (``pd-05.rst``). Slack in the pd rows is the layout tool's own figure after
 the ECO, and in the signoff rows the sign-off command's. ``signoff.csv`` holds the main figures of
 signoff-05 (knysna_bin) and signoff-07 (knysna_bin_eco), written by the sign-off command's ``--record``. The hold column of the signoff rows is
