@@ -24,12 +24,8 @@ write_verilog -remove_cells $physical_cells $final.v
 # ASAP7 has one set of extraction rules, which serves both corners.
 extract_routed $final.spef
 
-# ABSTRACT AND CONSTRAINTS
+# ABSTRACT
 write_abstract_lef $final.lef
-source $flow_dir/modes.tcl
-foreach mode {func capture shift} {
-  write_sdc -mode $mode $final.$mode.sdc
-}
 
 # GDS
 # The register file ships with no layout, so its LEF abstract stands in for it in the stream. The merge

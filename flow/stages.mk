@@ -11,7 +11,7 @@ PYTHON ?= python3
 PIN ?=
 export PD_DIR
 
-LAYOUT_SHARED := flow/setup.tcl flow/modes.tcl flow/routing.tcl $(SDC_ALL)
+LAYOUT_SHARED := flow/setup.tcl flow/modes.tcl flow/routing.tcl $(LAYOUT_SDC)
 PD_STAMPS := $(PD_DIR)/stamps
 
 # Each stage after placement is redone when its inputs change in content, as synthesis and placement are:
@@ -37,16 +37,12 @@ $(PD_DIR)/7_eco.odb: $(PD_STAMPS)/eco.hash
 	@mkdir -p $(PD_LOGS)
 	$(PIN) $(call run_layout,flow/eco.tcl,$(PD_LOGS)/7_eco.log)
 
-# The final stage finishes the timing ECO's database, or in a functional ECO's folder that ECO's own.
-FINAL_FROM ?= 7_eco
-FINAL_FROM_STAMP ?= eco
-
-$(PD_STAMPS)/final.hash: $(PD_DIR)/$(FINAL_FROM).odb FORCE
-	$(call content_stamp,$(PD_STAMPS)/$(FINAL_FROM_STAMP).hash flow/finish.tcl flow/merge_gds.py $(LAYOUT_SHARED))
+$(PD_STAMPS)/final.hash: $(PD_DIR)/7_eco.odb FORCE
+	$(call content_stamp,$(PD_STAMPS)/eco.hash flow/finish.tcl flow/merge_gds.py $(LAYOUT_SHARED))
 
 $(PD_DIR)/8_final.odb: $(PD_STAMPS)/final.hash
 	@mkdir -p $(PD_LOGS)
-	FINISH_FROM=$(FINAL_FROM) $(PIN) $(call run_layout,flow/finish.tcl,$(PD_LOGS)/8_final.log)
+	$(PIN) $(call run_layout,flow/finish.tcl,$(PD_LOGS)/8_final.log)
 
 # TIMING VIEWS
 # One Liberty view for each mode at each corner, named $(DESIGN)_MODE_SS.lib and _FF.lib. A mode's views
@@ -56,7 +52,7 @@ VIEW_CORNERS := SS FF
 VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(PD_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 
 $(VIEW_MODES:%=$(PD_STAMPS)/views_%.hash): $(PD_STAMPS)/views_%.hash: $(PD_DIR)/8_final.odb FORCE
-	$(call content_stamp,$(PD_STAMPS)/final.hash flow/views.tcl constraints/$*.sdc)
+	$(call content_stamp,$(PD_STAMPS)/final.hash flow/views.tcl $(LAYOUT_SDC))
 
 # $(call write_view,MODE,CORNER)
 define write_view
@@ -73,6 +69,26 @@ $(PD_DIR)/$(DESIGN)_capture_%.lib: $(PD_STAMPS)/views_capture.hash
 
 $(PD_DIR)/$(DESIGN)_shift_%.lib: $(PD_STAMPS)/views_shift.hash
 	$(call write_view,shift,$*)
+
+# CONSTRAINTS OF EACH GRADE
+# Standalone SDC files of each mode, with the port budgets read off the routed tree: 8_final.MODE.sdc for
+# the 1.1 GHz grade and 8_final_1200.MODE.sdc for the 1.2 GHz grade.
+GRADE_SDCS := $(foreach grade,_1100 _1200,$(foreach mode,$(VIEW_MODES),$(PD_DIR)/8_final$(subst _1100,,$(grade)).$(mode).sdc))
+
+$(PD_STAMPS)/sdc_1100.hash $(PD_STAMPS)/sdc_1200.hash: $(PD_STAMPS)/sdc_%.hash: $(PD_DIR)/8_final.odb FORCE
+	$(call content_stamp,$(PD_STAMPS)/final.hash flow/sdc.tcl $(SDC_ALL))
+
+$(VIEW_MODES:%=$(PD_DIR)/8_final.%.sdc) &: $(PD_STAMPS)/sdc_1100.hash
+	@mkdir -p $(PD_LOGS)
+	PD_SDC=$(abspath constraints/func.sdc) PD_SDC_CAPTURE=$(abspath constraints/capture.sdc) \
+	  PD_SDC_SHIFT=$(abspath constraints/shift.sdc) SDC_GRADE= $(PIN) \
+	  $(call run_layout,flow/sdc.tcl,$(PD_LOGS)/sdc_1100.log)
+
+$(VIEW_MODES:%=$(PD_DIR)/8_final_1200.%.sdc) &: $(PD_STAMPS)/sdc_1200.hash
+	@mkdir -p $(PD_LOGS)
+	PD_SDC=$(abspath constraints/func_1200.sdc) PD_SDC_CAPTURE=$(abspath constraints/capture_1200.sdc) \
+	  PD_SDC_SHIFT=$(abspath constraints/shift.sdc) SDC_GRADE=_1200 $(PIN) \
+	  $(call run_layout,flow/sdc.tcl,$(PD_LOGS)/sdc_1200.log)
 
 # POWER SOURCES
 # The bump feed points of the final layout are committed for the IR analysis. power-sources writes them
@@ -100,7 +116,7 @@ layout-cts: $(PD_DIR)/5_cts.odb
 layout-route: $(PD_DIR)/6_route.odb
 layout-eco: $(PD_DIR)/7_eco.odb
 layout-final: $(PD_DIR)/8_final.odb
-layout-views: $(VIEWS)
+layout-views: $(VIEWS) $(GRADE_SDCS)
 
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and fails the target on a miss or when it cannot run.
@@ -117,9 +133,9 @@ check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/check_reset_x.py --netlist $(PD_DIR)/8_final.v --work $(CHECK_DIR)/reset_x
 
-# The shift group check simulates the ECO's copy of the RTL (make eco-src), or the RTL in RTL_DIR. It has
-# no prerequisite, so that a planted fault in that copy is checked as it stands.
-RTL_DIR ?= build/eco/src/rtl
+# The shift group check simulates the RTL in RTL_DIR. It has no prerequisite, so that a planted fault is
+# checked as it stands.
+RTL_DIR ?= rtl
 
 .PHONY: check-shift-groups
 check-shift-groups:
@@ -149,6 +165,32 @@ report-clocks: $(PD_DIR)/8_final.odb
 	@mkdir -p $(REPORT_DIR)
 	CHECK_DB=$(PD_DIR)/8_final.odb REPORT_DIR=$(REPORT_DIR) $(PIN) \
 	  $(call run_layout,scripts/report_clocks.tcl,$(REPORT_DIR)/report_clocks.log)
+
+# CLOSING REPORTS
+# Setup endpoints under REPORT_THRESHOLD ps at SS by class, on any stage's database (REPORT_STAGE), and the
+# register-file paths of the final layout with the what-if of a slow macro. Both default to the 1.2 GHz
+# constraints; REPORT_SDC names others.
+REPORT_STAGE ?= 8_final
+REPORT_THRESHOLD ?= 0
+REPORT_SDC ?= constraints/func_1200.sdc
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: report-endpoints report-macro-paths
+report-endpoints: $(PD_DIR)/$(REPORT_STAGE).odb
+	@mkdir -p $(REPORT_DIR)
+	CHECK_DB=$< REPORT_SDC=$(abspath $(REPORT_SDC)) REPORT_THRESHOLD=$(REPORT_THRESHOLD) REPORT_DIR=$(REPORT_DIR) \
+	  REPORT_NAME=endpoints_$(REPORT_STAGE)_$(basename $(notdir $(REPORT_SDC))) $(PIN) \
+	  $(call run_layout,scripts/report_endpoints.tcl,$(REPORT_DIR)/endpoints.log)
+
+report-macro-paths: $(PD_DIR)/8_final.odb
+	@mkdir -p $(REPORT_DIR)
+	ratio=$$($(PYTHON) scripts/flop_ratio.py --slow $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --typical $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib); \
+	for sdc in constraints/func.sdc constraints/func_1200.sdc; do \
+	  CHECK_DB=$< MACRO_RATIO=$$ratio REPORT_SDC=$(abspath .)/$$sdc REPORT_DIR=$(REPORT_DIR) \
+	    REPORT_NAME=macro_paths_$$(basename $$sdc .sdc) $(PIN) \
+	    $(call run_layout,scripts/report_macro_paths.tcl,$(REPORT_DIR)/macro_paths.log) || exit 1; \
+	done
 
 # PICTURE
 # The final layout as the README's picture, drawn from its DEF by the open viewer and cut to 16 colours.

@@ -9,7 +9,7 @@ from netlist_sim import ROOT, CannotRun, simulate
 
 parser = argparse.ArgumentParser(description="Shift group check of the RTL: exactly one group of clock gates "
                                  "on every tclk edge in shift, from every start state of the shift phase.")
-parser.add_argument("--rtl", default=str(ROOT / "build" / "eco" / "src" / "rtl"))
+parser.add_argument("--rtl", default=str(ROOT / "rtl"))
 parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "shift_groups"))
 args = parser.parse_args()
 
@@ -311,7 +311,7 @@ try:
     if not rtl.is_absolute():
         rtl = ROOT / rtl
     if not rtl.is_dir():
-        raise CannotRun(f"RTL folder {rtl} not found (make eco-src builds the ECO's copy)")
+        raise CannotRun(f"RTL folder {rtl} not found")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / "design.json").read_text())

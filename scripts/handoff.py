@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import tomllib
+from fnmatch import fnmatch
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -16,6 +17,13 @@ MODES = ("func", "capture", "shift")
 CORNERS = {"SS": "slow", "FF": "fast"}
 SUPPLY_LAYER = "M9"
 POWER_MODES = ("func", "shift")
+# One layout serves both speed grades. A grade's sign-off configuration, written SDC, hand-off SDC and
+# power runs carry its suffix.
+GRADES = {"1.1 GHz": "", "1.2 GHz": "_1200"}
+BOTH = "both"
+BUDGET_PORTS = ("tri_valid", "l2_credit")
+# flow/views.tcl writes the timing views from the layout's constraints, which it takes from these variables.
+VIEW_SDC = {"func": "PD_SDC", "capture": "PD_SDC_CAPTURE", "shift": "PD_SDC_SHIFT"}
 
 # Commands that a written SDC may hold. Anything else, a helper's proc or a source line among them,
 # means that the file needs something beside itself.
@@ -83,26 +91,75 @@ def stamp(stage):
     return path.read_text().split()[0][:12]
 
 
+# GRADES
+def read_config(path):
+    """The modes, clocks and port budgets of a sign-off configuration, its includes first, as the sign-off
+    joins them."""
+    joined = {"mode": [], "clock": [], "port": []}
+    if not path.exists():
+        fail(f"{shown(path)} is missing")
+        return joined
+    table = tomllib.loads(path.read_text())
+    includes = table.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        for key, values in read_config(ROOT / name).items():
+            joined[key] += values
+    joined["mode"] += table.get("mode", [])
+    joined["clock"] += table.get("timing", {}).get("clock", [])
+    joined["port"] += table.get("timing", {}).get("port", [])
+    return joined
+
+
+def mode_sdc(config, mode):
+    for entry in config["mode"]:
+        if entry.get("name") == mode and entry.get("sdc"):
+            return ", ".join(entry["sdc"])
+    fail(f"no SDC for the mode {mode} in a grade's sign-off configuration")
+    return "no SDC"
+
+
+def clock_periods(config, mode):
+    return {clock["name"]: clock["period_ns"] for clock in config["clock"]
+            if mode in clock.get("modes", [mode]) and "period_ns" in clock}
+
+
+# The first entry that matches binds, as in the limits.
+def input_budget(config, mode, port):
+    for entry in config["port"]:
+        if ("input_ns" in entry and mode in entry.get("modes", [mode])
+                and any(fnmatch(port, pattern) for pattern in entry["name"])):
+            return entry["input_ns"][1]
+    return None
+
+
+grades = {grade: (suffix, read_config(ROOT / "signoff" / f"{design}{suffix}.toml"))
+          for grade, suffix in GRADES.items()}
+
+
 # HAND-OFF SET
-# Each entry: file in the hand-off folder, source in the layout folder, what made it, stage.
+# Each entry: file in the hand-off folder, source in the layout folder, what made it, stage, grade.
 entries = [
     (f"{design}.gds", "8_final.gds",
      "GDS merge of the final DEF with the cell layouts (flow/merge_gds.py, called by flow/finish.tcl), "
-     "with the register file's LEF abstract in place of the layout that the kit lacks", "final"),
-    (f"{design}.lef", "8_final.lef", "write_abstract_lef in flow/finish.tcl", "final"),
-    (f"{design}.v", "8_final.v", "write_verilog in flow/finish.tcl, without tap, fill and decap cells", "final"),
-    (f"{design}.spef", "8_final.spef", "extract_routed in flow/finish.tcl", "final"),
+     "with the register file's LEF abstract in place of the layout that the kit lacks", "final", BOTH),
+    (f"{design}.lef", "8_final.lef", "write_abstract_lef in flow/finish.tcl", "final", BOTH),
+    (f"{design}.v", "8_final.v", "write_verilog in flow/finish.tcl, without tap, fill and decap cells", "final",
+     BOTH),
+    (f"{design}.spef", "8_final.spef", "extract_routed in flow/finish.tcl", "final", BOTH),
 ]
-for mode in MODES:
-    entries.append((f"{design}.{mode}.sdc", f"8_final.{mode}.sdc",
-                    f"write_sdc -mode {mode} in flow/finish.tcl", "final"))
+for grade, (suffix, config) in grades.items():
+    for mode in MODES:
+        entries.append((f"{design}{suffix}.{mode}.sdc", f"8_final{suffix}.{mode}.sdc",
+                        f"write_sdc in flow/sdc.tcl, from {mode_sdc(config, mode)}", "final", grade))
+view_sdc = {mode: shown(os.environ.get(variable) or ROOT / "constraints" / f"{mode}.sdc")
+            for mode, variable in VIEW_SDC.items()}
 for mode in MODES:
     for tag, corner in CORNERS.items():
-        made_by = (f"write_timing_model in flow/views.tcl, {corner} corner alone, from constraints/{mode}.sdc "
+        made_by = (f"write_timing_model in flow/views.tcl, {corner} corner alone, from {view_sdc[mode]} "
                    "without set_driving_cell")
         if mode == "shift":
             made_by += ", with the hold check of the functional inputs cut"
-        entries.append((f"{design}_{mode}_{tag}.lib", f"{design}_{mode}_{tag}.lib", made_by, f"views_{mode}"))
+        entries.append((f"{design}_{mode}_{tag}.lib", f"{design}_{mode}_{tag}.lib", made_by, f"views_{mode}", BOTH))
 
 # A failed run leaves no older hand-off folder behind that could be taken for this one.
 staging = out.with_name(out.name + ".partial")
@@ -110,14 +167,14 @@ shutil.rmtree(out, ignore_errors=True)
 shutil.rmtree(staging, ignore_errors=True)
 staging.mkdir(parents=True)
 rows = []
-for name, source, made_by, stage in entries:
+for name, source, made_by, stage, grade in entries:
     path = layout / source
     if not path.exists():
         fail(f"{shown(path)} is missing")
         continue
     shutil.copyfile(path, staging / name)
     stage_name = "8_final" if stage == "final" else stage.replace("_", " ")
-    rows.append([name, made_by, f"{stage_name} (stamp {stamp(stage)})", shown(path)])
+    rows.append([name, grade, made_by, f"{stage_name} (stamp {stamp(stage)})", shown(path)])
 
 
 # STANDALONE CONSTRAINTS
@@ -155,11 +212,51 @@ def check_sdc(path):
     return commands
 
 
-sdc_commands = {}
-for mode in MODES:
-    path = staging / f"{design}.{mode}.sdc"
-    if path.exists():
-        sdc_commands[mode] = check_sdc(path)
+# The written SDC is in the kit's time unit, ps. Its clocks and the budgets of one port of each gclk
+# interface must be the grade's, so that no grade's file stands in for the other's.
+def check_grade(path, config, mode):
+    periods = {}
+    delays = {}
+    for _, line in logical_lines(path):
+        clock = re.match(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s", line)
+        if clock:
+            periods[clock.group(1)] = float(clock.group(2))
+        delay = re.match(r"set_input_delay\s+([\d.]+)\s.*\s-max\s.*\[get_ports \{?([\w\[\]]+)\}?\]$", line)
+        if delay:
+            delays.setdefault(delay.group(2), set()).add(float(delay.group(1)))
+    figures = []
+    for name, period in clock_periods(config, mode).items():
+        written = periods.get(name)
+        if written is None:
+            fail(f"{path.name} creates no clock {name}, which the grade's limits time in {mode}")
+        elif abs(written - period * 1000) > 0.5:
+            fail(f"{path.name}: {name} has a period of {written:g} ps, the grade's limits give {period * 1000:g} ps")
+        else:
+            figures.append(f"{name} {written:g} ps")
+    for port in BUDGET_PORTS:
+        budget = input_budget(config, mode, port)
+        if budget is None:
+            continue
+        written = sorted(delays.get(port, ()))
+        if not written:
+            fail(f"{path.name} sets no maximum input delay on {port}")
+        elif any(abs(value - budget * 1000) > 0.5 for value in written):
+            fail(f"{path.name}: maximum input delay on {port} of {', '.join(f'{value:g}' for value in written)} ps, "
+                 f"the grade's budget is {budget * 1000:g} ps")
+        else:
+            figures.append(f"{port} {budget * 1000:g} ps")
+    return figures
+
+
+sdc_summary = []
+for grade, (suffix, config) in grades.items():
+    for mode in MODES:
+        path = staging / f"{design}{suffix}.{mode}.sdc"
+        if path.exists():
+            commands = check_sdc(path)
+            figures = check_grade(path, config, mode)
+            sdc_summary.append(f"{path.name} ({grade}): {commands} commands, all SDC, with no source line, "
+                               f"helper proc or variable. {', '.join(figures)}, as the grade's limits give.")
 
 
 # NETLIST PORTS
@@ -355,8 +452,19 @@ for mode in MODES:
 
 
 # POWER
-def macro_figures(mode):
-    path = ROOT / "signoff" / f"power_{mode}.limits.toml"
+# The macro figures come from the power limits file that the grade's power configuration includes.
+def macro_figures(mode, suffix):
+    config = ROOT / "signoff" / f"power_{mode}{suffix}.toml"
+    if not config.exists():
+        fail(f"{shown(config)} is missing")
+        return config, {}
+    includes = tomllib.loads(config.read_text()).get("include", [])
+    limits = [name for name in ([includes] if isinstance(includes, str) else includes)
+              if fnmatch(Path(name).name, "power_*.limits.toml")]
+    if len(limits) != 1:
+        fail(f"{shown(config)} includes {len(limits)} power limits files, expected one")
+        return config, {}
+    path = ROOT / limits[0]
     if not path.exists():
         fail(f"{shown(path)} is missing")
         return path, {}
@@ -377,15 +485,19 @@ def layout_digest():
     return digests[path]
 
 
-def power_rows(mode, definition):
-    report_path = reports / f"power_{mode}" / "report.json"
+def power_rows(grade, mode, definition):
+    suffix, config = grades[grade]
+    name = f"power_{mode}{suffix}"
+    report_path = reports / name / "report.json"
     if not report_path.exists():
-        fail(f"{shown(report_path)} is missing: run `signoff run signoff/power_{mode}.toml --only power,ir` "
+        fail(f"{shown(report_path)} is missing: run `signoff run signoff/{name}.toml --only power,ir` "
              "on the final layout first")
         return []
     report = json.loads(report_path.read_text())
     source = shown(report_path)
     found = []
+    if report.get("name") != name:
+        fail(f"{source} is of the configuration {report.get('name')}, expected {name}")
     layouts = [key for key in report.get("inputs", {}) if key.endswith(".def")]
     if len(layouts) != 1:
         fail(f"{source} names {len(layouts)} layouts among its inputs, expected one DEF")
@@ -408,6 +520,19 @@ def power_rows(mode, definition):
     else:
         found.append([mode, "workload", run.group(1), "", f"{source} checks.power total"])
         found.append([mode, "corner", run.group(3), "", f"{source} checks.power total"])
+    # The bench takes gclk's period from the grade's design file, and the power scales with it.
+    period = next((item for item in checks.get("power", {}).get("items", []) if item.get("name") == "period/gclk"), None)
+    bench = period and re.search(r"runs gclk at ([\d.]+) ns, and the mode (\w+) signs it off at ([\d.]+) ns",
+                                 period.get("text", ""))
+    grade_period = clock_periods(config, "func").get("gclk")
+    if not bench:
+        fail(f"{source}: the power check's period/gclk item is missing or unparsed")
+    elif grade_period is None or abs(float(bench.group(1)) - grade_period) > 1e-6:
+        fail(f"{source}: the workload runs gclk at {bench.group(1)} ns, the {grade} grade at {grade_period} ns")
+    elif mode == "func" and abs(float(bench.group(3)) - grade_period) > 1e-6:
+        fail(f"{source}: the mode func signs gclk off at {bench.group(3)} ns, the {grade} grade at {grade_period} ns")
+    else:
+        found.append([mode, "gclk period", bench.group(1), "ns", f"{source} checks.power period/gclk"])
     figures = report.get("figures", {})
     for figure in ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
                    "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw"):
@@ -432,23 +557,27 @@ def power_rows(mode, definition):
         found.append([mode, f"ir_drop_worst_at {net}", drop.group(4), "", where])
     if rails < 2:
         fail(f"{source} gives the drop of {rails} rails, expected VDD and VSS")
-    return found
+    return [[grade, *row] for row in found]
 
 
-power = [["mode", "quantity", "value", "unit", "source"]]
-for mode in POWER_MODES:
-    limits_path, definition = macro_figures(mode)
-    for cell, milliwatts in definition.get("macro_mw", {}).items():
-        instances = count_macros(netlist, cell) if netlist.exists() else 0
-        if instances == 0:
-            fail(f"{netlist.name} holds no {cell}, which {shown(limits_path)} gives a figure for")
-        power.append([mode, f"macro_mw {cell}", f"{milliwatts:g}", "mW each", f"{shown(limits_path)} power.macro_mw"])
-        power.append([mode, f"instances {cell}", str(instances), "", f"{netlist.name}"])
-    power.extend(power_rows(mode, definition))
+power = [["grade", "mode", "quantity", "value", "unit", "source"]]
+for grade, (suffix, _) in grades.items():
+    for mode in POWER_MODES:
+        limits_path, definition = macro_figures(mode, suffix)
+        for cell, milliwatts in definition.get("macro_mw", {}).items():
+            instances = count_macros(netlist, cell) if netlist.exists() else 0
+            if instances == 0:
+                fail(f"{netlist.name} holds no {cell}, which {shown(limits_path)} gives a figure for")
+            power.append([grade, mode, f"macro_mw {cell}", f"{milliwatts:g}", "mW each",
+                          f"{shown(limits_path)} power.macro_mw"])
+            power.append([grade, mode, f"instances {cell}", str(instances), "", f"{netlist.name}"])
+        power.extend(power_rows(grade, mode, definition))
 with open(staging / "power.csv", "w", newline="") as handle:
     csv.writer(handle, lineterminator="\n").writerows(power)
-rows.append(["power.csv", "scripts/handoff.py from the sign-off power runs and their limits files", "sign-off power",
-             ", ".join(shown(reports / f"power_{mode}" / "report.json") for mode in POWER_MODES)])
+rows.append(["power.csv", BOTH, "scripts/handoff.py from the sign-off power runs and their limits files, "
+             "one row set for each grade", "sign-off power",
+             ", ".join(shown(reports / f"power_{mode}{suffix}" / "report.json")
+                       for suffix in GRADES.values() for mode in POWER_MODES)])
 
 
 # MANIFEST
@@ -478,37 +607,51 @@ lines = [
     "",
     f"Built from {revision()}, layout folder {shown(layout)}.",
     "",
+    "Speed grades",
+    "------------",
+    "",
+    "One layout serves both speed grades. " + " ".join(
+        f"The {grade} grade (gclk {clock_periods(config, 'func').get('gclk', 0) * 1000:g} ps) is signed off with "
+        f"signoff/{design}{suffix}.toml, and its SDC files are {design}{suffix}.MODE.sdc."
+        for grade, (suffix, config) in grades.items()),
+    "The GDS, LEF, netlist, SPEF and the Liberty views of each mode serve both grades, as the Grade column "
+    "says. power.csv holds the figures of both grades, told apart by its grade column.",
+    "",
+    "Files",
+    "-----",
+    "",
     ".. list-table::",
     "   :header-rows: 1",
     "",
     "   * - File",
+    "     - Grade",
     "     - Bytes",
     "     - SHA-256",
     "     - Made by",
     "     - Stage",
     "     - Source",
 ]
-for name, made_by, stage, source in rows:
+for name, grade, made_by, stage, source in rows:
     path = staging / name
-    lines += [f"   * - {name}", f"     - {path.stat().st_size}", f"     - {sha256(path)}",
+    lines += [f"   * - {name}", f"     - {grade}", f"     - {path.stat().st_size}", f"     - {sha256(path)}",
               f"     - {made_by}", f"     - {stage}", f"     - {source}"]
 lines += ["", "Abstract", "--------", ""]
 lines += [f"- {line}" for line in lef_summary]
 lines += ["", "Timing views", "------------", ""]
 lines += [f"- {line}" for line in view_summary]
 lines += ["", "Constraints", "-----------", ""]
-lines += [f"- {design}.{mode}.sdc: {count} commands, all SDC, with no source line, helper proc or variable"
-          for mode, count in sdc_commands.items()]
+lines += [f"- {line}" for line in sdc_summary]
 lines += ["", "Power", "-----", ""]
-for mode in POWER_MODES:
-    figures = {(row[1], row[3]): row[2] for row in power[1:] if row[0] == mode}
-    macros = ", ".join(f"{figures[key]} mW for each of {figures[('instances ' + key[0].split()[1], '')]} "
-                       f"{key[0].split()[1]}" for key in figures if key[0].startswith("macro_mw "))
-    drops = ", ".join(f"{key[0].split()[1]} {value} %" for key, value in figures.items()
-                      if key[0].startswith("ir_drop ") and key[1] == "%")
-    lines.append(f"- {mode}: {figures[('power', 'mW')]} mW on {figures[('workload', '')]}, of which "
-                 f"{figures[('macro_power', 'mW')]} mW in the macros ({macros} added to their Liberty power). "
-                 f"Static IR drop {drops}.")
+for grade in grades:
+    for mode in POWER_MODES:
+        figures = {(row[2], row[4]): row[3] for row in power[1:] if row[0] == grade and row[1] == mode}
+        macros = ", ".join(f"{figures[key]} mW for each of {figures[('instances ' + key[0].split()[1], '')]} "
+                           f"{key[0].split()[1]}" for key in figures if key[0].startswith("macro_mw "))
+        drops = ", ".join(f"{key[0].split()[1]} {value} %" for key, value in figures.items()
+                          if key[0].startswith("ir_drop ") and key[1] == "%")
+        lines.append(f"- {grade}, {mode}: {figures[('power', 'mW')]} mW on {figures[('workload', '')]} with gclk "
+                     f"at {figures[('gclk period', 'ns')]} ns, of which {figures[('macro_power', 'mW')]} mW in the "
+                     f"macros ({macros} added to their Liberty power). Static IR drop {drops}.")
 lines += ["- power.csv holds every figure with the report it was read from."]
 (staging / "MANIFEST.rst").write_text("\n".join(lines) + "\n")
 

@@ -9,3 +9,15 @@ synth = "build/synth/knysna_bin.v"
 def = "build/pd/8_final.def"
 gds = "build/pd/8_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
