@@ -190,8 +190,10 @@ report_clock_latency -clock {gclk cfg_clk}
 save_stage 5_1_cts_tree
 
 # TIMING REPAIR
-# Hold is repaired in all three modes at both corners, the register files' 50 ps input hold included.
+# Threshold swaps come ahead of the setup repair, since they keep every footprint. Hold is repaired in all
+# three modes at both corners, the register files' 50 ps input hold included.
 repair_design
+swap_thresholds cts 15 27 12
 repair_timing -setup -setup_margin 10
 # Hold repair may take the kit's delay cells, which the general list bars with the other xp cells.
 # They cost about half the buffers and area of plain buffers for the same delay.

@@ -13,7 +13,8 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 
 # SNAPSHOT
-# Pins, masters and places are recorded, to find the nets whose wiring must go after the repair.
+# Pins, masters and places are recorded, to find the nets whose wiring must go after the repair. A
+# threshold swap keeps the footprint and the pins, so its nets keep their wires.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -23,7 +24,8 @@ proc net_pins {} {
     set ends {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend ends [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+      lappend ends [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $ends]
   }
@@ -90,6 +92,20 @@ proc buffer_bare_ports {round} {
 puts "eco: buffers put at [buffer_bare_ports before] ports ahead of the repairs"
 
 repair_design
+swap_thresholds eco 5 27 12
+
+# The register file has a typical view only. Its paths are swapped until they also meet with its delays and
+# setup checks slowed by the kit's SS-to-TT ratio of a scan flop, so that a slow part's macro still leaves
+# them positive.
+set lib_dir $platform_dir/lib/NLDM
+set macro_ratio [exec [env_or PYTHON python3] $root_dir/scripts/flop_ratio.py \
+  --slow $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --typical $lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib]
+set macro_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late [expr {1.10 * $macro_ratio}] -cell_delay $macro_cells
+set_timing_derate -late $macro_ratio -cell_check $macro_cells
+swap_thresholds register_file 0 27 8
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+set_timing_derate -late 1.0 -cell_check $macro_cells
 repair_timing -setup -setup_margin 2
 # Hold repair may take the kit's delay cells, which the general list bars with the other xp cells.
 # They cost about half the buffers and area of plain buffers for the same delay.

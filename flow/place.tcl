@@ -81,6 +81,10 @@ save_stage 3_repair_design
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
+
+# THRESHOLD SWAPS
+estimate_parasitics -placement
+swap_thresholds place 20 27 12
 save_stage 4_placed
 
 # REPORTS

@@ -18,6 +18,7 @@ save_stage 6_1_global_route
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
+swap_thresholds global_route 10 27 12
 repair_timing -setup -setup_margin 5
 # Hold repair may take the kit's delay cells, which the general list bars with the other xp cells.
 # They cost about half the buffers and area of plain buffers for the same delay.

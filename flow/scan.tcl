@@ -116,12 +116,13 @@ proc repeater_root {net} {
 }
 
 # Synthesis renames the shift enables, so each net that drives clock gate test
-# enables is matched to its group by the shift-phase ring flop in its fan-in:
-# shift_enable[g] is scan_en and ring bit g. Test enables tied low (the macro
-# gates) are left out. Returns a dict of net and group.
+# enables is matched to its group by the timer's logic values: with scan_en at 1
+# and the two-bit phase count held at g, only group g's enable is 1. Test enables
+# tied low (the macro gates) are left out. Returns a dict of net and group.
 proc shift_enable_nets {} {
   set block [ord::get_db_block]
   set nets {}
+  set phase_outputs {}
   foreach inst [$block getInsts] {
     if {[is_clock_gate [$inst getMaster]]} {
       set net [[$inst findITerm SE] getNet]
@@ -133,46 +134,52 @@ proc shift_enable_nets {} {
       if {$driver eq "" || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
         dict set nets $root 1
       }
+    } elseif {[is_flop [$inst getMaster]]
+              && [regexp {shift_phase\.phase\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      set pattern [string map {[ \\[ ] \\]} [$inst getName]]
+      dict set phase_outputs $bit [get_pins $pattern/QN]
     }
   }
+  if {[lsort [dict keys $phase_outputs]] ne {0 1}} {
+    error "expected the two flops of the shift-phase count, found bits {[dict keys $phase_outputs]}"
+  }
+
   set groups {}
-  foreach net [dict keys $nets] {
-    set found {}
-    set frontier [list $net]
-    for {set depth 0} {$depth < 4 && $frontier ne {}} {incr depth} {
-      set next {}
-      foreach node $frontier {
-        set driver [driver_iterm $node]
-        if {$driver eq ""} {
-          continue
-        }
-        set inst [$driver getInst]
-        if {[is_flop [$inst getMaster]]} {
-          if {[regexp {shift_phase\.[^.]*\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
-            dict set found $bit 1
-          }
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-            lappend next [$iterm getNet]
-          }
-        }
+  set scan_en [get_ports scan_en]
+  for {set g 0} {$g < 4} {incr g} {
+    set_case_analysis 1 $scan_en
+    dict for {bit pin} $phase_outputs {
+      # QN holds the complement of the count bit
+      set_case_analysis [expr {(($g >> $bit) & 1) ? 0 : 1}] $pin
+    }
+    foreach net [dict keys $nets] {
+      set driver [driver_iterm $net]
+      set pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        dict lappend groups $net $g
       }
-      set frontier $next
     }
-    if {[dict size $found] != 1} {
-      error "clock gate test enable [$net getName] depends on shift-phase bits {[dict keys $found]}, not one"
-    }
-    dict set groups $net [lindex [dict keys $found] 0]
   }
-  return $groups
+  dict for {bit pin} $phase_outputs {
+    unset_case_analysis $pin
+  }
+  set_case_analysis 0 $scan_en
+
+  set result {}
+  foreach net [dict keys $nets] {
+    set found [expr {[dict exists $groups $net] ? [dict get $groups $net] : {}}]
+    if {[llength $found] != 1} {
+      error "clock gate test enable [$net getName] is 1 for phase counts {$found}, not one"
+    }
+    dict set result $net [lindex $found 0]
+  }
+  return $result
 }
 
 # SWAP TO SCAN FLOPS
 # Registers behind a clock gate become SDFH of the same drive. Registers on
 # an ungated clock (synchronizers, reset synchronizers and the shift-phase
-# ring) are left out, since they would shift on every tclk edge. So is any
+# count) are left out, since they would shift on every tclk edge. So is any
 # register whose D comes straight from a register of another clock, as a
 # synchronizer's first stage does, so that no chain ends on one.
 proc swap_scan_flops {} {

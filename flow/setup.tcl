@@ -17,17 +17,12 @@ file mkdir $pd_dir
 set_thread_count [env_or PD_THREADS 8]
 
 # TECHNOLOGY AND CELLS
-# Regular and low threshold cells are always read, since the clock tree and the repairs take low
-# threshold cells whatever synthesis chose. Super-low threshold cells are read when the netlist names them.
+# All three threshold flavours are read. The clock tree and the repairs take regular and low threshold
+# cells, and super-low threshold cells enter only by the threshold swaps (vt_swap.tcl).
 if {![file exists $netlist]} {
   error "netlist $netlist not found"
 }
-set flavours {R L}
-set handle [open $netlist]
-if {[regexp {_ASAP7_75t_SL[ (]} [read $handle]]} {
-  lappend flavours SL
-}
-close $handle
+set flavours {R L SL}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -80,9 +75,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
 # CELLS
-# Repairs keep to the regular and low thresholds, so that the share of
-# super-low-threshold cells stays where synthesis left it.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-if {"SL" in $flavours} {
-  set_dont_use *_ASAP7_75t_SL
-}
+# Repairs keep to the regular and low thresholds, so that super-low threshold cells enter only where the
+# swaps put them, under their share.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+source $flow_dir/vt_swap.tcl
