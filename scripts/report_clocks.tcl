@@ -4,10 +4,20 @@ source [file join [file dirname [file normalize [info script]]] check_common.tcl
 # Run without REPORT_CORNER, the script starts those sessions itself and writes the report from them.
 set script_file [file normalize [info script]]
 set report_dir [file normalize [env_or REPORT_DIR $root_dir/build/reports]]
-set session_dir $report_dir/sessions
 set db_file [file normalize [env_or CHECK_DB $root_dir/build/pd/8_final.odb]]
 set spef_file [file normalize [env_or REPORT_SPEF [file rootname $db_file].spef]]
 set sdc_dir [file normalize [env_or REPORT_SDC_DIR $root_dir/constraints]]
+
+# Speed grade: empty for 1.1 GHz, _1200 for 1.2 GHz, whose function and capture constraints have files of
+# their own. Shift has one file for both grades.
+set grade [env_or REPORT_GRADE ""]
+set session_dir $report_dir/sessions$grade
+proc mode_sdc {mode} {
+  if {$mode eq "shift"} {
+    return $::sdc_dir/shift.sdc
+  }
+  return $::sdc_dir/$mode$::grade.sdc
+}
 set run_name [env_or REPORT_RUN [file tail [file dirname $db_file]]]
 
 set mode_clocks {func {gclk cfg_clk} capture tclk shift tclk}
@@ -101,7 +111,7 @@ run_check report_clocks {
     # CONSTRAINTS
     # Port budgets are set against the tree's mean arrival, which the constraints read only once the tree is built.
     set ::clock_tree_built 1
-    read_sdc $sdc_dir/$mode.sdc
+    read_sdc [mode_sdc $mode]
     set_propagated_clock [all_clocks]
     # scan_en holds every scan flop on SI in shift, so a functional input's hold at a D pin decides nothing there.
     if {$mode eq "shift"} {
@@ -230,7 +240,7 @@ run_check report_clocks {
   lappend lines "Clock insertion delay and worst slack of run $run_name"
   lappend lines "database   $db_file"
   lappend lines "parasitics $spef_file"
-  lappend lines "constraints $sdc_dir/<mode>.sdc, with their derates and port budgets"
+  lappend lines "constraints [mode_sdc func], [mode_sdc capture], [mode_sdc shift], with their derates and port budgets"
   lappend lines "One corner a session, propagated clocks. In shift, hold from functional inputs to register"
   lappend lines "data pins is not timed, since scan_en holds every scan flop on SI."
   lappend lines ""
@@ -257,7 +267,7 @@ run_check report_clocks {
     lassign $record corner mode - check class slack startpoint endpoint
     lappend lines [format "%-7s %-8s %-6s %-22s %8.1f  %s (%s)" $corner $mode $check [string map {_ " "} $class] $slack $endpoint $startpoint]
   }
-  set handle [open $report_dir/clocks.txt w]
+  set handle [open $report_dir/clocks$grade.txt w]
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
@@ -277,12 +287,12 @@ run_check report_clocks {
         $corner $mode $check $class $slack [json_string $startpoint] [json_string $endpoint]]
     }
   }
-  set handle [open $report_dir/clocks.json w]
+  set handle [open $report_dir/clocks$grade.json w]
   puts $handle "\{\n  \"run\": [json_string $run_name],\n  \"database\": [json_string $db_file],\n  \"parasitics\": [json_string $spef_file],"
   puts $handle "  \"constraints\": [json_string $sdc_dir],"
   puts $handle "  \"insertion\": \[\n    [join $insertion ",\n    "]\n  \],"
   puts $handle "  \"slack\": \[\n    [join $slacks ",\n    "]\n  \]\n\}"
   close $handle
-  puts "report_clocks: [llength $insertion] insertion and [llength $slacks] slack figures in $report_dir/clocks.txt and clocks.json"
+  puts "report_clocks: [llength $insertion] insertion and [llength $slacks] slack figures in $report_dir/clocks$grade.txt and clocks$grade.json"
   exit 0
 }
