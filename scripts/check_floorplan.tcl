@@ -338,6 +338,17 @@ run_check floorplan {
     return [list $net [expr {$inversions % 2}]]
   }
   set count_before [llength $failures]
+  # The test enables are matched to their groups by the timer's logic values, which need the cells'
+  # functions.
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach flavour {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_$date.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeregfile_128x64.lib
   set group_of_enable [shift_enable_nets]
   set handle [open $chain_file]
   set chains {}
