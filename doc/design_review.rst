@@ -4,10 +4,10 @@ Knysna-BIN design review
 
 The plan was reviewed before any design work, from the requirements and the plan
 alone, and the specification was reviewed the same way after it changed the append
-bank. Each row gives the failing case, its severity, what was done, and the
-testbench run, model or script that covers it. Runs are named by their plusargs
-(``+test=NAME``), and the protocol models are described in the protocol models
-note.
+bank. The plan of the 1.2 GHz speed grade had a review of its own. Each row gives
+the failing case, its severity, what was done, and the testbench run, model, script
+or run record that covers it. Runs are named by their plusargs (``+test=NAME``), and
+the protocol models are described in the protocol models note.
 
 First review of the plan
 ========================
@@ -233,11 +233,88 @@ architecture is unchanged, since the specification already states the ring's rul
        power-up shifts with the ring's random start value: all four groups on one
        edge (100% of the scan flops instead of 25%), or none.
      - moderate
-     - Release 1.1, by a functional ECO: the ring became a two-bit count decoded to
-       four enables, so every state of its flops enables exactly one group, and an
-       edge with ``scan_en`` low still selects group 0 first (specification, RTL
-       freeze). Release 1.0 relied on the test set-up alone.
+     - Release 1.1, by a functional ECO, and in the RTL itself from release 2.0 on:
+       the ring became a two-bit count decoded to four enables, so every state of its
+       flops enables exactly one group, and an edge with ``scan_en`` low still selects
+       group 0 first (specification, RTL freeze). Release 1.0 relied on the test
+       set-up alone.
      - ``shift`` (``scan_en`` raised before any tclk edge, one group an edge seen at
        the outputs), netlist scan shift check (every start state of the phase
        flops, which fails on release 1.0's netlist), planted faults in the phase
        logic and the clock gate
+
+Review of the 1.2 GHz speed grade
+=================================
+
+Release 2.0 adds the 1.2 GHz grade on one layout of release 1.1's RTL. Its plan was
+reviewed against the requirements, release 1.1's run records, constraints, flow
+scripts and the kit's Liberty, looking for budgets that fail. The plan was fixed for
+each row below, and no target was eased. The same review found the drop at the
+faster clock, the port-register skew limit at 833 ps, the scan modes and the gclk
+reset hold against a cfg_clk period sound, and found that one layout can serve both
+grades, since 833 ps is tighter at every port and crossing and hold does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 833 ps release 1.1's worst path, a bank's free-word count into a bin's
+       word register, reads about -64 ps. It forms a loop with the batch-fill
+       decision into the clock-gate enable of that count, and release 1.1 leaves 28 ps
+       of skew and 42 ps of insertion headroom, so useful skew cannot close it and
+       skew lent to one half is taken from the other.
+     - moderate
+     - Every endpoint under +76 ps at 909 ps is listed by class first. Skew is used
+       only within the headroom, and the loop is closed by threshold swaps and the
+       placement of the bank's decision logic.
+     - endpoints by class at 909 ps on release 1.1's layout (trial-03) and at 833 ps
+       on the placed layout (pd-06 record, ``make report-endpoints``);
+       ``make check-clock-tree`` on pd-07 (signoff-09)
+   * - S2
+     - Register-file paths rest on a typical-only view: a read takes about 240 ps with
+       the derate and the inputs need 50 ps of setup, and neither moves with swaps or
+       sizing. The kit's scan flop is 1.48 times slower at SS than at TT, so a macro
+       path that passes at 833 ps may hide a miss of some 80 ps.
+     - moderate
+     - Macro paths are reported apart, as estimates, with a what-if that slows the
+       macro's delays and checks by the kit's SS-to-TT ratio for a scan flop (1.490),
+       and the ECO stage swaps their cones until the what-if meets too. The register
+       files came out 16 ps ahead of their flops (8 ps in release 1.1), which helps
+       the reads and costs the writes.
+     - ``make report-macro-paths`` on pd-06 and pd-07 (pd-06 record, signoff-09
+       record); the estimate note of the specification (Speed grade 1.2 GHz)
+   * - S3
+     - An SLVT scan flop's clock-to-output at FF is about 9 ps shorter than an RVT
+       one's, more than the 8.6 to 8.8 ps of hold margin inside the block, and in
+       shift the chains' hold is timed only by the project's own check. Hold delay in
+       front of a macro input costs about twice as much setup at SS.
+     - serious
+     - Only combinational cells are swapped. Flops, clock gates, clock cells, hold
+       delay cells, held cells and drivers of macro inputs keep their flavour.
+     - sign-off hold at FF in func and capture at both grades (signoff-09);
+       ``make check-shift-timing`` on pd-07
+   * - S4
+     - The routed design fills 52.67% of a fixed core, and the utilization check
+       allows 53% within one point: about 360 um2, 3.3% of the cell area. Doubled hold
+       buffers alone would take most of it, and synthesis at a tighter clock grows
+       the area.
+     - serious
+     - Swaps go first, since they keep footprints. Sizing, hold buffers and skew
+       buffers share the 360 um2, and synthesis stays at 909 ps.
+     - ``make check-utilization`` on pd-06 and pd-07 (pd-06 record)
+   * - S5
+     - The flow kept SLVT out of every repair and the clock tree, so SLVT could enter
+       only at synthesis, whose worst paths (L2 outputs charged with the clock tree's
+       delay) are not the layout's (a bank's fan-out to 504 word-register inputs).
+     - serious
+     - A script swaps thresholds from the layout's own slack after placement, after
+       the clock tree, after global routing and in the routed ECO stage, under a
+       count of the 28% share.
+     - SLVT share after each swap step (``vt_swap`` lines of the layout logs, quoted
+       in the pd-06 record); ``make check-slvt`` on pd-07 (signoff-09)

@@ -11,7 +11,7 @@ Ports
 =================  ====  =====  ==========  =====================================
 Port               Dir   Width  Clock       Use
 =================  ====  =====  ==========  =====================================
-gclk               in    1                  main clock, 909 ps
+gclk               in    1                  main clock, 909 ps or 833 ps by grade
 rst_n              in    1      async       gclk domain reset, active low
 cfg_clk            in    1                  register port clock, 5 ns
 cfg_rst_n          in    1      async       cfg_clk domain reset, active low
@@ -78,9 +78,9 @@ The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 and holds them until ``cfg_ack`` rises. ``cfg_rdata`` and ``cfg_err`` are valid while
 ``cfg_ack`` is high. The master then lowers ``cfg_req`` and the block lowers
 ``cfg_ack``. A new request may start once ``cfg_ack`` is low. While both domains are
-out of reset and gclk runs at 909 ps, the block takes a request on the first cfg_clk
-edge that finds ``cfg_req`` high while it is idle, and raises ``cfg_ack`` on the third
-cfg_clk edge after that one. ``cfg_err`` is 1 when
+out of reset and gclk runs at 909 ps or 833 ps, the block takes a request on the
+first cfg_clk edge that finds ``cfg_req`` high while it is idle, and raises
+``cfg_ack`` on the third cfg_clk edge after that one. ``cfg_err`` is 1 when
 the access had no effect beyond an error bit: an unmapped address, a refused write,
 or a transfer cut by a gclk domain reset.
 

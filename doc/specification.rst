@@ -4,8 +4,10 @@ Knysna-BIN specification
 
 Knysna-BIN bins set-up triangles into 128x128-pixel fine bins and writes, for each
 bin, an ordered list of primitive indices to the L2 slice. It is one flat block in
-ASAP7, top module ``knysna_bin``, clocked by gclk at 1.1 GHz (909 ps). The GPU has
-six of them, one per graphics cluster. This document is the plan that the RTL, the
+ASAP7, top module ``knysna_bin``, clocked by gclk at 1.1 GHz (909 ps). The same
+layout also serves the GPU's faster speed grade at 1.2 GHz (833 ps), which has targets
+of its own (see Speed grade 1.2 GHz). The GPU has six binners, one per graphics
+cluster. This document is the plan that the RTL, the
 testbench, the reference model and the flow are built from. The ports and registers
 are specified in the interface description (Knysna-BIN interface).
 
@@ -226,7 +228,8 @@ Clocks, resets and modes
 =========  ==========================  ===============================================
 Clock      Period                      Use
 =========  ==========================  ===============================================
-gclk       909 ps                      binning logic, BIST, registers (func)
+gclk       909 ps (833 ps in the       binning logic, BIST, registers (func)
+           1.2 GHz grade)
 cfg_clk    5.0 ns                      register port (func), asynchronous to gclk
 tclk       10.0 ns capture, 2.5 ns     every register in the test modes
            shift
@@ -391,10 +394,9 @@ outline moved to the next smaller 1.4:1 die on the track grid: a die of
 (27,295 um2), which the routed design of pd-05 fills to 52.7%. Later changes to the
 RTL or the outline need a reason from a report, a review or a failing test.
 
-Release 1.0 is that frozen RTL on the layout pd-05. One change has been made since,
-as a functional ECO for release 1.1. The frozen RTL and its flow stay as they were,
-so that they rebuild release 1.0's database, and the change is a patch on a copy of
-the RTL with a layout script on that database (``eco/``).
+Release 1.0 is that frozen RTL on the layout pd-05. Release 1.1 changed one module,
+as a functional ECO on release 1.0's routed database (layout eco-01), so that only
+the cells of the change moved:
 
 - ``shift_phase``: the one-hot ring became a two-bit count decoded to four enables.
   The ring had no reset and loaded group 0 only on a tclk edge with ``scan_en`` low.
@@ -405,3 +407,155 @@ the RTL with a layout script on that database (``eco/``).
   edge. Only the tester's set-up rule guarded against it (design review, row 25).
   The count enables exactly one group from any state, keeps the group order, and
   stays on the ungated tclk pin and out of the chains.
+
+The change is now part of the sources. ``rtl/shift_phase.sv`` and the testbench hold
+it, so the RTL and testbench of release 1.1 are those of the main line, and release
+2.0 is a new layout of them (see Speed grade 1.2 GHz). The ECO's patches, its layout
+script and its sign-off configuration are no longer in the repository. Releases 1.0
+and 1.1 are rebuilt from their own commits, tagged v1.0 (27d8b7b) and v1.1
+(82e162f), with ``make signoff``. The planted faults of the phase logic are kept as
+patches on ``rtl/`` in ``tests/faults/``.
+
+Speed grade 1.2 GHz
+===================
+
+The GPU's faster speed grade runs gclk at 1.2 GHz (833 ps). Release 2.0 serves both
+grades with one layout of release 1.1's RTL, signed off at 1.1 GHz against the
+targets of this document, unchanged, and at 1.2 GHz against the targets below. The
+setup unit and the L2 slice are retimed with the block, so the triangle and L2
+budgets keep their share of the period (40% and 50%). The insertion and skew caps
+stay absolute, because the neighbours balance their roots to them.
+
+Targets
+-------
+
+Both grades are timed with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV,
+setup at SS and hold at SS and FF.
+
+=============================================  ==========================  ==========================
+Target                                         1.1 GHz grade               1.2 GHz grade
+=============================================  ==========================  ==========================
+gclk period in func                            909 ps                      833 ps
+Bound on clock crossings and asynchronous      909 ps                      833 ps
+inputs
+``tri_*`` budget in func and capture, against  364 ps                      334 ps
+the mean clock arrival
+``l2_*`` budget in func and capture, against   455 ps                      417 ps
+the mean clock arrival
+cfg_clk, ``cfg_*`` budget at the pin           5.0 ns, 2.5 ns              5.0 ns, 2.5 ns
+tclk in capture and shift, ``scan_*`` budget   10.0 ns and 2.5 ns, 1.1 ns  10.0 ns and 2.5 ns, 1.1 ns
+at the pin
+gclk insertion and skew at SS, over every      350 ps, 80 ps at most       350 ps, 80 ps at most
+flop and macro pin
+SLVT share of cells                            28% at most                 28% at most
+Hold buffers, over all modes                   under 8% of cell area       under 8% of cell area
+Outline, macros, pins, power grid, layers      release 1.1's               release 1.1's
+Static IR drop per rail at 1.25 times the      3%, bench at 909 ps         3%, bench at 833 ps
+workload's power
+Static IR drop per rail at 1.25 times the      3%                          3%
+shift power
+Throughput, sustained workload                 1,000 triangles per 1,000   1,000 triangles per 1,000
+                                               cycles                      cycles
+Flush latency                                  14 cycles at most           14 cycles at most
+=============================================  ==========================  ==========================
+
+Shift runs at the same 2.5 ns in both grades and its figures don't change, so the
+shift constraints and the shift power run serve both.
+
+======================  ====================================  =============================================
+Item                    1.1 GHz grade                         1.2 GHz grade
+======================  ====================================  =============================================
+Sign-off                ``signoff/knysna_bin.toml``           ``signoff/knysna_bin_1200.toml``, limits in
+                                                              ``signoff/knysna_bin_1200.limits.toml``
+Power runs              ``power_func``, ``power_shift``       ``power_func_1200``, ``power_shift_1200``
+func constraints        ``constraints/func.sdc``              ``constraints/func_1200.sdc``
+capture constraints     ``constraints/capture.sdc``           ``constraints/capture_1200.sdc``
+shift constraints       ``constraints/shift.sdc``             ``constraints/shift.sdc``
+======================  ====================================  =============================================
+
+Synthesis stays at 909 ps with ``constraints/func.sdc``, so release 2.0 starts from
+release 1.1's netlist. The layout is built with the 1.2 GHz constraints and must meet
+both grades.
+
+Threshold swaps
+---------------
+
+The grade is reached in the layout, mainly by threshold swaps. A swap moves a cell to
+a faster threshold flavour of the same footprint, so no cell moves and no wire
+changes. A script makes the swaps from the layout's own slack after placement, after
+the clock tree, after global routing and in the routed ECO stage, each time ahead of
+the setup repair, because swaps keep footprints. Regular cells go to LVT first,
+which costs nothing of the SLVT share, and LVT cells then go to SLVT while a count of
+SLVT cells stays under 28%. Each step writes its count to the layout log.
+
+Only combinational cells are swapped. Flops, clock gates, clock cells, hold delay
+cells, cells held by the flow and cells that drive a register file's input keep
+their flavour. An SLVT flop's clock-to-output at FF is about 9 ps shorter than an
+RVT flop's, which is more than the 8.6 to 8.8 ps of hold margin that release 1.1
+left inside the block (pd-05, signoff-07). A faster cell in front of a macro input
+eats into its 50 ps of hold, and delay added there for hold at FF costs about twice
+as much setup at SS.
+
+An RTL change for the grade needs a reason from a timing report, and it must keep
+the one-cycle append decision and the 14-cycle flush latency.
+
+Budget for closing
+------------------
+
+- Setup. The period shrinks by 76 ps, so every endpoint with less than +76 ps at
+  909 ps fails at 833 ps. The placed-timing record pd-06 lists them by class (bank
+  decision loop, register-file reads and writes, clock-gate enables, ports) from
+  ``make report-endpoints``. On release 1.1's routed layout the layout's timer finds
+  515 of them (trial-03): 377 in a bank's decision loop, 135 in the pipeline between
+  the front-end units, two at ports, one at a clock-gate enable and none at a register
+  file.
+  The worst is a bank's free-word count into a bin's word register, at +11.7 ps in
+  signoff-07, which comes to about -64 ps at 833 ps. Its delay must fall by about
+  76 ps to keep its margin.
+- Swap gain. LVT to SLVT gains about 15% a stage at SS. The worst path takes about
+  870 ps (909 ps less the 27 ps uncertainty and its 11.7 ps of slack), and 76 ps is
+  about 9% of that. At 15% a stage, at least three fifths of its delay must therefore
+  be in cells that take the swap, and more in practice, since its flops keep their
+  flavour. A trial of the swaps on release 1.1's routed layout
+  (trial-03) closed func setup at 833 ps in the layout's timer with 836 swaps, 675 of
+  them to SLVT (1.1% of the cells).
+- Loop. The worst path is one half of a loop. The other half runs from the
+  batch-fill decision into the clock-gate enable of the free-word count, so skew that
+  helps one half is taken from the other. The loop therefore closes by swaps and by
+  placement of each bank's decision logic, not by skew.
+- Area. The utilization check allows 53% within one point of the fixed core. Release
+  1.1 fills 52.67% of the 27,295 um2 core (eco-01), so cells may grow by about
+  360 um2 before it reaches 54%, about 3.3% of the cell area. Sizing, hold buffers and
+  skew buffers share this, and swaps cost none of it. Release 2.0's layout pd-07 used 275 um2
+  of it (53.68%), all in hold repair and sizing.
+- Clock. Release 1.1's tree gives 308.3 ps of insertion and 52.0 ps of skew (pd-05),
+  which leaves 42 ps and 28 ps. Useful skew is taken only within that headroom, the
+  register files' lead over their flops included, and the register files stay near
+  the 8 ps ahead of their flops that pd-05 gives. pd-07 took no useful skew and gives 306.3 ps and
+  54.2 ps, with the register files 16 ps ahead.
+- Hold. Hold buffers took 2.80% of the cell area in release 1.1 (eco-01), against
+  the limit of 8%. Hold repair after the swaps comes out of the area above. pd-07
+  ends at 4.70%.
+- IR drop. The drop is linear in power. In function, signoff-05 gives 1.89% on VSS
+  at 68.95 mW, and the limit of 2.4% at the measured power is reached at about
+  87.6 mW. Scaling all but the macros' fixed 24 mW by 909/833 gives about 73 mW and
+  2.0% on VSS at 833 ps, an estimate. The measured figure is
+  72.52 mW with 1.56% on VDD and 1.98% on VSS (2.47% at 1.25 times), against 68.89 mW
+  and 1.89% on VSS at 909 ps (signoff-09, estimates).
+
+Register-file paths
+-------------------
+
+Paths into and out of the register files rest on the kit's typical-only view and are
+estimates. A read takes about 240 ps with the 10% derate, and the inputs need 50 ps
+of setup. Swaps and sizing don't change these. The kit's scan flop is 1.48 times
+slower at SS than at TT (1.490 averaged over its clock-to-output tables), and a macro
+slowed as much would read some 80 ps later than the derated view, so a pass at 833 ps on
+a macro path could hide a miss of that size. The layout's report of macro paths
+(``make report-macro-paths``) therefore gives their slack apart from the rest, with
+the derated view and with a what-if in which the macro's delays are slowed by that
+ratio on top of the 10% derate and its setup checks by the same ratio. The routed ECO
+stage swaps cells on macro paths until the what-if also meets. Both of release 2.0's
+figures are estimates:
+at 833 ps the worst read leaves +135.9 ps derated and +18.4 ps in the what-if, the worst
+write +48.7 ps and +24.2 ps (pd-07, ``make report-macro-paths``).

@@ -28,14 +28,20 @@ eco-01      2026-12-20  functional ECO      +3.4      0         +8.6          0 
 eco-trials  2026-12-20  sign-off (partial)  +11.7     0         +8.8          0         0      eco-01: frozen errors, gatesim failed
 signoff-07  2026-12-20  sign-off (whole)    +11.7     0         +8.8          0         0      eco-01: SIGNOFF PASS
 signoff-08  2026-12-20  release 1.1         +11.7     0         +8.8          0         0      eco-01 clean, --release: PASS
+trial-03    2026-12-20  routed (eco-01)     -72.6     -11,141   -             -         -      eco-01 at 833 ps: swaps close it
+pd-06       2026-12-21  final and views     +9.9      0         +8.5          0         0      14,651 (53.7%), 833 ps, 396 SLVT
+pd-07       2026-12-21  final and views     +9.9      0         +8.5          0         0      14,651 (53.7%), 833 ps, 402 SLVT
+signoff-09  2026-12-21  sign-off (whole)    +12.6     0         +8.5          0         0      pd-07: PASS at both (+58.6 at 909)
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
-shift-phase ECO of release 1.1 on pd-05's final database, signoff-07 its sign-off with
-``signoff/knysna_bin_eco.toml`` and signoff-08 the release run of 1.1. eco-trials records the ECO's failed
-and partial group runs before signoff-07. pd-04 and
-pd-05 share one record (``pd-05.rst``). Slack in the pd rows is the layout tool's own figure after
-the ECO, and in the signoff rows the sign-off command's. ``signoff.csv`` holds the main figures of
-signoff-05 (knysna_bin) and signoff-07 (knysna_bin_eco), written by the sign-off command's ``--record``. The hold column of the signoff rows is
-the sign-off command's; in shift it times no scan flop, and the project's shift timing check gives
-+8.6 ps there on pd-05 (``signoff-05.rst``).
+shift-phase ECO of release 1.1 on pd-05's final database, signoff-07 its sign-off and signoff-08 the
+release run of 1.1, all at commits of release 1.1 (tag v1.1). trial-03 timed eco-01 at 833 ps with
+threshold swaps in a scratch session. pd-06 and pd-07 are the layouts of release 2.0, built against
+833 ps, and share one record (``pd-06.rst``); pd-07 is the layout that ``make`` builds, signed off at
+both grades by signoff-09. pd-04 and pd-05 share one record (``pd-05.rst``). Slack in the pd and trial
+rows is the layout tool's own figure after the ECO (trial-03: before the swaps), at the grade the row
+names, and in the signoff rows the sign-off command's, at 909 ps / 833 ps where the row has both.
+``signoff.csv`` holds the main figures of signoff-09 (knysna_bin and knysna_bin_1200), written by the
+sign-off command's ``--record``. The hold column of the signoff rows is the sign-off command's; in
+shift it times no scan flop, and the project's shift timing check gives +8.5 ps there on pd-07.

@@ -5,118 +5,99 @@ It takes set-up triangles on a 256-bit valid/ready port, walks their 512x512-pix
 coarse bins, tests the 16 fine 128x128-pixel bins of each coarse bin at once, appends
 each primitive index to its fine bin's open batch of four in eight append banks, and
 writes full batches and one descriptor per bin to the L2 slice. It is one flat block
-in ASAP7 at 1.1 GHz (gclk, 909 ps), with a register port on a 200 MHz clock, memory
-BIST on its twelve register-file macros, and full scan in four staggered shift
-groups.
+in ASAP7 with a register port on a 200 MHz clock, memory BIST on its twelve
+register-file macros, and full scan in four staggered shift groups. One layout serves
+two speed grades: gclk at 1.1 GHz (909 ps) and at 1.2 GHz (833 ps).
 
 <img src="doc/layout.png" width="420" alt="Routed layout of knysna_bin">
 
-The picture is the routed layout of release 1.1, eco-01 (`make layout-image` in the
-ECO's layout folder): the batch macros stand along the north and south edges of the
-middle third and the replay macros in the east third. The front end fills the west
-third and the flush writer the east third.
+The picture is the routed layout of release 2.0, pd-07 (`make layout-image`): the batch
+macros stand along the north and south edges of the middle third and the replay macros
+in the east third. The front end fills the west third and the flush writer the east
+third.
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is commit 82e162f (tag v1.1). It is release 1.0 with one functional ECO, whose
-reason is the design review's row 25. Release 1.0's shift-phase ring had no reset and
-loaded group 0 only on a tclk edge with `scan_en` low, so a tester that raised
-`scan_en` before any tclk edge, or an upset ring flop, could shift two to four groups
-on one edge (up to 100% of the scan flops, the current step that the stagger exists
-to prevent) or none. Release 1.1 decodes a two-bit phase count to the four shift
-enables: every state enables exactly one group, and an edge with `scan_en` low still
-selects group 0 first, so the group order and the edges of a pattern stay as they
-were. The frozen RTL and flow stay in `rtl/` and `flow/` and rebuild release 1.0's
-database; the change is a patch in `eco/` that make applies to a copy of the RTL, and
-a script on that database (run eco-01, `runs/eco-01.rst`): ten cells out and ten in,
-no other cell moved, 19 nets routed again.
+Release 2.0 is one layout, pd-07, of release 1.1's RTL, signed off at both speed
+grades. The whole sign-off run signoff-09 (`make signoff SIGNOFF_FLAGS=--record`, commit
+b5c4ea0, 117.5 minutes for both grades) gives SIGNOFF PASS at 1.1 GHz
+(`signoff/knysna_bin.toml`, the locked limits) and at 1.2 GHz
+(`signoff/knysna_bin_1200.toml`, the grade's limits), 29 checks passed in each; all four
+power variants, every project check and the shift group check pass beside them
+(`runs/signoff-09.rst`). The layout is recorded in `runs/pd-06.rst`.
 
-One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 82e162f, with an
-empty build folder and HOME (run signoff-08, `runs/signoff-08.rst`, 53 minutes), rebuilt
-release 1.0's layout (same final DEF as pd-05), applied the ECO (same final DEF as
-eco-01) and gave SIGNOFF PASS with `--release`: 30 checks passed, the record among them;
-both power variants, every project check and the shift group check passed, and the
-hand-off set was built in `build/eco/handoff/`.
+### What changed from release 1.1, and why
 
-| Exit criterion | Result | Run |
-|---|---|---|
-| Setup and hold closed in all three modes | setup +11.7 / +30.1 / +818.6 ps at SS, hold +8.8 / +8.8 / +13.0 ps at FF (func, capture, shift) | signoff-08, slack |
-| ... including the scan chains and paths between shift groups in shift | setup +685.6 ps, hold +8.6 ps, all 17,267 scan flops on tclk | signoff-08, shift timing check |
-| No tclk edge clocks more than 27% of the scan flops | 25.0% from every start state of the phase count, group 0 first after an edge with `scan_en` low, 16 of 16 chains shift end to end in the final netlist | signoff-08, scan shift check |
-| One group on each tclk edge, in order, in the RTL | every start state, 1,179 clock gates | signoff-08, shift group check |
-| Release 1.0's layout kept | 10 cells out, 10 in, none moved or resized; ports, pins, outline, clock tree and M8/M9 unchanged but for the listed cells | signoff-08, frozen and goals |
-| IR drop within 3% on both rails at 1.25x, function | 1.87% / 2.36% (1.49% / 1.89% at 68.95 mW, estimate) | signoff-08, power_func_eco |
-| IR drop within 3% on both rails at 1.25x, shift | 0.17% / 0.27% (0.13% / 0.22% at 10.73 mW, estimate) | signoff-08, power_shift_eco |
-| Memory BIST passes in final-netlist simulation | passes from three random starts and all ones | signoff-08, gatesim |
-| Handed over: GDS, LEF, timing models at both corners, final netlist, macro power figures | 14 files in `build/eco/handoff/` with `MANIFEST.rst`, Liberty of each mode at SS and FF, SPEF and SDC of each mode | signoff-08, hand-off |
-
-What was not judged stays open: the sign-off command does not time the scan chains in
-shift (a tool item in `signoff/pending`, for which the project's shift timing check
-stands in), its DRC ran on 60 of the die's 300 windows, 96 of 53,788 compare points of
-the RTL check rest on random cycles, the equivalence checks hold `scan_en` at 0, and the
-register file has only a typical timing view and counts at its Liberty power plus the
-specification's fixed figure. The hand-off files are listed in the integration notes.
-
-Release 1.0 (commit 27d8b7b, tag v1.0, run signoff-06) stays buildable from its commit.
+- The GPU's faster speed grade runs gclk at 1.2 GHz. Release 1.1 met 909 ps with
+  +11.7 ps of setup at SS and no SLVT cell, and read -72.6 ps at 833 ps in the layout's
+  timer (trial-03). The grade is reached in the layout, with release 1.1's RTL and
+  netlist unchanged: `flow/vt_swap.tcl` swaps combinational cells on failing cones to a
+  faster threshold of the same footprint after placement, after the clock tree, after
+  global routing and in the routed ECO stage, ahead of each setup repair, under a count
+  of the 28% SLVT share. Flops, clock gates, clock cells and drivers of register-file
+  inputs keep their flavour, since their hold margins are 8.5 ps. 402 cells (0.63%)
+  ended on SLVT.
+- The ECO stage also swaps the register-file paths until they meet with the macro's
+  delays and checks slowed by the kit's SS-to-TT ratio of a scan flop (1.490), since
+  the macro has a typical-only view.
+- The layout is built against the 1.2 GHz constraints, which are tighter at every port
+  and crossing, and signed off at both grades, each with its own constraints, limits
+  and power runs. Hold is the same at both.
+- Release 1.1's shift-phase change now lives in `rtl/` and `tb/`; the ECO's patches,
+  layout script and frozen check have left the repository. Its planted faults stay,
+  as patches on `rtl/` in `tests/faults/`.
+- Cell area grew by 275 um2 (of the 360 um2 that the utilization check leaves), all of
+  it hold repair and sizing; hold buffers went from 2.80% to 4.70% of cell area.
 
 ## Status
 
-**Signed off, with one tool item open.** The whole sign-off run signoff-07 of release
-1.1 (the layout eco-01, `signoff/knysna_bin_eco.toml`, at commit f3841ce) gives SIGNOFF
-PASS: 30 checks passed, the frozen check against release 1.0's final DEF, the ECO's
-own targets, the outline's die-area goal and eight planted faults among them (antenna,
-rebuilt, levels and record not applicable, record because the run wrote the figures).
-Both power variants pass beside it, and every project check passes (`make eco-checks`).
-The release run signoff-08 at commit 82e162f rebuilt the same layouts with the same
-figures. Release 1.0 (pd-05) was signed off by signoff-05 and its release run
-signoff-06. The
-RTL is frozen (specification, RTL freeze) but for the shift-phase ECO, and the outline
-is fixed at 198.072 x 141.480 um.
+**Signed off at both grades, with one tool item open.** The figures below are from
+pd-07 and signoff-09 at commit b5c4ea0 unless a row names another run. `signoff/pending`
+holds one tool item, as in releases 1.0 and 1.1: in shift the sign-off timer holds every
+clock gate's output at 0, because its functional enable is constant there although its
+test enable toggles, so it clocks 12 registers and none of the 17,267 scan flops. It was
+tried again on pd-07 at both grades with the same result. The project's shift timing check
+(`make check-shift-timing`) stands in for it, and the sign-off times chain hold in capture
+as well.
 
-`signoff/pending` holds one tool item. In shift the sign-off timer holds every clock
-gate's output at 0, because the gate's functional enable is constant there although its
-test enable toggles, so it clocks 12 registers (14 in release 1.0) and none of the
-17,267 scan flops; a try on eco-01 gave the same. The project's shift timing check
-(`make check-shift-timing`) stands in for it, with +685.6 ps of setup at SS and +8.6 ps
-of hold at FF on eco-01; the sign-off times chain hold in capture as well.
+CI (`make ci`) passes on a clean checkout (8 passed, 19 minutes, on commit aeca4d8). What
+stays open is listed in the run records and the closing notes of the records: six mutants
+survive the bench (`tests/README.rst`), two of them in the shift-phase logic and a clock
+gate, which the project's shift group check catches; DRC ran on 60 of the die's 300
+windows; 96 of 53,788 compare points of the RTL check rest on random cycles; the
+equivalence checks compare with `scan_en` at 0 only. The 1.2 GHz grade's setup margin at SS
+is +12.6 ps in function and +20.7 ps in capture, both at ports, and the register files
+stand 16 ps ahead of the flops' mean where release 1.1 had 8 ps.
 
-CI (`make ci`) passes on a clean checkout. What stays open is listed in the run
-records: six mutants survive the bench (`tests/README.rst`), two of them in the shift
-phase logic and a clock gate, which no port of the RTL shows and which the project's
-shift group check catches; DRC ran on 60 of the die's 300 windows; 96 of 53,788
-compare points of the RTL check rest on random cycles; the equivalence checks compare
-with `scan_en` at 0 only, so the decode in shift rests on the project's simulations.
-The functional setup margin at SS is +11.7 ps, and paths through the register files
-rest on their typical-only timing view.
+| Target | 1.1 GHz limit | 1.1 GHz measured | 1.2 GHz limit | 1.2 GHz measured | Run |
+|---|---|---|---|---|---|
+| Throughput, small triangles | 1,000 per 1,000 cycles | 1,000 | 1,000 per 1,000 cycles | 1,000 | signoff-09, bench `workload` |
+| Port to flush write | 14 cycles | 10 | 14 cycles | 10 | signoff-09, bench `latency` |
+| Setup at SS, func / capture | 0 ps | +58.6 / +96.7 ps | 0 ps | +12.6 / +20.7 ps | signoff-09 |
+| Setup at SS, shift (scan chains) | 0 ps | +663.6 ps | 0 ps | +663.6 ps | pd-07, shift timing check |
+| Hold at FF, func / capture | 0 ps | +8.5 / +8.5 ps | 0 ps | +8.5 / +8.5 ps | signoff-09 |
+| Hold at FF, shift (scan chains) | 0 ps | +8.5 ps | 0 ps | +8.5 ps | pd-07, shift timing check |
+| gclk insertion / skew at SS | 350 / 80 ps | 306.3 / 54.2 ps | 350 / 80 ps | 306.3 / 54.2 ps | pd-07, clock tree check |
+| Port-register skew at SS | 45.5 ps | 9.4 ps | 41.7 ps | 9.4 ps | signoff-09, clocks |
+| Utilization of the routed design | 53% within 1 | 53.68% | 53% within 1 | 53.68% | pd-07, project check |
+| Outline, die area | 28,022 to 28,025 um2 | 28,023 um2 (198.072 x 141.480 um) | as 1.1 GHz | 28,023 um2 | signoff-09, goals |
+| SLVT share of cells | 28% | 0.63% (402) | 28% | 0.63% (402) | pd-07, project check |
+| Hold buffers, share of cell area | under 8% | 4.70% | under 8% | 4.70% | pd-07, project check |
+| Static IR drop in function at SS, VDD / VSS | 2.4% (3% at 1.25x) | 1.49% / 1.89% at 68.89 mW (estimate) | 2.4% (3% at 1.25x) | 1.56% / 1.98% at 72.52 mW (estimate) | signoff-09, power_func, power_func_1200 |
+| Static IR drop in shift at SS, VDD / VSS | 2.4% (3% at 1.25x) | 0.13% / 0.19% at 10.76 mW (estimate) | 2.4% (3% at 1.25x) | 0.13% / 0.19% at 10.77 mW (estimate) | signoff-09, power_shift, power_shift_1200 |
+| Scan flops clocked by one tclk edge | 27% | 25.0% from every start state of the phase count | 27% | same netlist | pd-07, scan shift simulation |
+| Register-file paths at SS, read / write (estimate) | 0 ps | +211.9 / +124.7 ps; what-if +94.4 / +100.2 | 0 ps | +135.9 / +48.7 ps; what-if +18.4 / +24.2 | pd-07, `make report-macro-paths` |
+| Memory BIST in final-netlist simulation | passes | passes | passes | passes | signoff-09, gatesim |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | signoff-09, routing |
+| Placed instances (planned size) | about 50,000 | 67,255 cells and macros |  | same layout | pd-07 |
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, small triangles | 1,000 per 1,000 cycles | 1,000 (sustained, full-screen layers and sliver layer) | signoff-07, bench `workload` |
-| Port to flush write | 14 cycles | 10 | signoff-07, bench `latency` |
-| Setup, func / capture at SS | 0 ps | +11.7 / +30.1 ps | signoff-07 |
-| Setup, shift at SS (scan chains) | 0 ps | +685.6 ps | eco-01, shift timing check |
-| Hold, func / capture at FF | 0 ps | +8.8 / +8.8 ps | signoff-07 |
-| Hold, shift at FF (scan chains) | 0 ps | +8.6 ps | eco-01, shift timing check |
-| gclk insertion at SS | 350 ps | 308.3 ps | eco-01, project check |
-| gclk skew at SS | 80 ps | 52.0 ps | eco-01, project check |
-| Utilization of the routed design | 53% | 52.7% | eco-01, project check |
-| Outline | 1.4:1, rectangular, die 28,022 to 28,025 um2 | 198.072 x 141.480 um (1.400), die 28,023 um2 | signoff-07, goals |
-| SLVT share of cells | 28% | 0% | eco-01, project check |
-| Hold buffers, share of cell area | under 8% | 2.80% | eco-01, project check |
-| Static IR drop in function, SS (VDD / VSS) | 2.4% (3% at 1.25x) | 1.49% / 1.89% at 68.95 mW (estimate) | signoff-07, power_func_eco |
-| Static IR drop in shift, SS (VDD / VSS) | 2.4% (3% at 1.25x) | 0.13% / 0.22% at 10.73 mW (estimate) | signoff-07, power_shift_eco |
-| Scan flops clocked by one tclk edge | 27% | 25.0% from every start state of the phase count (release 1.0: up to 100%) | eco-01, scan shift simulation |
-| Memory BIST in final-netlist simulation | passes | passes | signoff-07, gatesim |
-| Signal layers | M1 to M7 | M1 to M7 | signoff-07, routing |
-| Placed instances (planned size) | about 50,000 | 62,877 cells and macros | eco-01 |
-| ECO: cells moved / resized against release 1.0 | 0 / 0 | 0 / 0 (10 added, 10 removed, 25 nets routed again) | signoff-07, frozen and goals |
-
-The shift power is taken over 4,400 tclk edges of random data after every chain is
-full; shift draws less than function. Figures that rest on the register file's
-typical-only timing view, and the IR drop, which counts each macro's typical Liberty
-power plus the specification's fixed figure, are estimates. The sign-off command
-`signoff` is a tool that the project needs; `make signoff` runs it with both power
-variants and the project's checks, and builds the hand-off set.
+The shift power is taken over 4,400 tclk edges of random data after every chain is full.
+Figures that rest on the register file's typical-only timing view, and the IR drop, which
+counts each macro's typical Liberty power plus the specification's fixed figure, are
+estimates. The what-if slows the register file's delays and setup checks by 1.490, the
+kit's SS-to-TT ratio of a scan flop. The sign-off command `signoff` is a tool that the
+project needs; `make signoff` runs it at both grades with their power variants and the
+project's checks, and builds the hand-off set.
 
 ## Layout of the repository
 
@@ -126,12 +107,11 @@ variants and the project's checks, and builds the hand-off set.
 | `rtl/` | SystemVerilog RTL, one module per file; top `knysna_bin` |
 | `sim/` | simulation models of the register-file macro and the kit cells used by the wrappers |
 | `model/` | reference model (Python) and the Murphi protocol models |
-| `tb/`, `tests/` | self-checking testbench, generated test cases, test notes |
-| `constraints/` | SDC by mode: `func.sdc`, `capture.sdc`, `shift.sdc` |
-| `flow/` | layout scripts by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing, views |
-| `eco/` | the shift-phase ECO of release 1.1: RTL and testbench patches, the layout script on release 1.0's database, its make rules, design file and planted faults |
-| `scripts/` | the project's own checks (floorplan, clock tree, SLVT, hold buffers, utilization, shift timing, four-state reset, scan shift, shift groups), the clock report and the hand-off script |
-| `signoff/` | sign-off configurations, the locked limits, bump sources, open items |
+| `tb/`, `tests/` | self-checking testbench, generated test cases, planted faults of the shift-phase logic, test notes |
+| `constraints/` | SDC by mode and grade: `func.sdc`, `capture.sdc` (1.1 GHz), `func_1200.sdc`, `capture_1200.sdc` (1.2 GHz), `shift.sdc` (both) |
+| `flow/` | layout scripts by stage: setup, floorplan, power grid, scan, placement, threshold swaps, clock tree, routing, ECO, finishing, views, the SDC of each grade |
+| `scripts/` | the project's own checks (floorplan, clock tree, SLVT, hold buffers, utilization, shift timing, four-state reset, scan shift, shift groups), the clock, endpoint and register-file reports, and the hand-off script |
+| `signoff/` | sign-off configurations of both grades, the locked limits and the 1.2 GHz grade's limits, bump sources, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -144,13 +124,24 @@ needs and does not contain. `build/` may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on release 1.0's RTL and, with the planted faults, on the ECO's; the shift group check of the ECO's RTL; synthesis; the flow through placement; the equivalence proof of the placed netlist; the early sign-off on the placed DEF; the floorplan and scan check |
-| `make synth` | release 1.0's netlist in `build/synth/` |
-| `make views` | release 1.0's layout, every stage to the final database, GDS, netlist, SPEF, LEF, SDC and Liberty of each mode at SS and FF in `build/pd/` |
-| `make eco-final` | release 1.1: the patched sources in `build/eco/src/`, their netlist in `build/eco/synth/`, and the ECO on release 1.0's final database with the final stage and views in `build/eco/pd/` |
-| `make eco-checks` | the project's checks on release 1.1 |
-| `make signoff` | rebuilds what changed, runs the whole sign-off of release 1.1 (`signoff/knysna_bin_eco.toml`), both power variants and the project's checks, then builds the hand-off set in `build/eco/handoff/`; `SIGNOFF_FLAGS=--release` gives the release run |
-| `make eco-handoff` | release 1.1's hand-off set in `build/eco/handoff/` (GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, SDC of each mode, power figures, manifest); it reads the power runs' reports of `make signoff` |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutant and planted-fault checks at 1.1 GHz, and its lock, design and bench checks at 1.2 GHz; the shift group check of the RTL; synthesis; the flow through placement; the equivalence proof of the placed netlist; the early sign-off of both grades on the placed DEF; the floorplan and scan check |
+| `make synth` | the netlist of release 1.1's RTL at 909 ps in `build/synth/` |
+| `make views` | the layout, every stage to the final database, GDS, netlist, SPEF, LEF, Liberty of each mode at SS and FF, and the SDC of each mode for each grade in `build/pd/` |
+| `make checks` | the project's checks on the final layout |
+| `make report-clocks` | clock insertion and slack by path class at SS and FF (`REPORT_GRADE=_1200` for the 1.2 GHz constraints) |
+| `make report-endpoints` | setup endpoints under `REPORT_THRESHOLD` ps by class, on the stage `REPORT_STAGE` |
+| `make report-macro-paths` | register-file paths at both grades, with the what-if of a slow macro |
+| `make signoff` | rebuilds what changed, runs the whole sign-off at 1.1 GHz then at 1.2 GHz, each with its two power variants, then the project's checks and the hand-off set in `build/handoff/`; `SIGNOFF_FLAGS=--release` gives the release run |
+| `make handoff` | the hand-off set (GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, SDC of each mode for each grade, power of each grade, manifest); it reads the power runs' reports of `make signoff` |
 | `make model` | the Murphi models (outside CI) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+
+## Building releases 1.0 and 1.1
+
+Each release is built from its own commit: release 1.0 from tag v1.0 (commit 27d8b7b)
+and release 1.1 from tag v1.1 (commit 82e162f). After `git checkout v1.1`, `make signoff`
+builds release 1.0's layout, applies the shift-phase ECO to it and signs off the
+result, with the ECO's patches, layout script and sign-off configuration of that
+commit. After `git checkout v1.0` it builds and signs off release 1.0's layout.
+`SIGNOFF_FLAGS=--release` gives the release run in both.
