@@ -32,6 +32,7 @@ trial-03    2026-12-20  routed (eco-01)     -72.6     -11,141   -             - 
 pd-06       2026-12-21  final and views     +9.9      0         +8.5          0         0      14,651 (53.7%), 833 ps, 396 SLVT
 pd-07       2026-12-21  final and views     +9.9      0         +8.5          0         0      14,651 (53.7%), 833 ps, 402 SLVT
 signoff-09  2026-12-21  sign-off (whole)    +12.6     0         +8.5          0         0      pd-07: PASS at both (+58.6 at 909)
+signoff-10  2026-12-21  release 2.0         +12.6     0         +8.5          0         0      pd-07 clean, --release: PASS at both
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -39,7 +40,7 @@ shift-phase ECO of release 1.1 on pd-05's final database, signoff-07 its sign-of
 release run of 1.1, all at commits of release 1.1 (tag v1.1). trial-03 timed eco-01 at 833 ps with
 threshold swaps in a scratch session. pd-06 and pd-07 are the layouts of release 2.0, built against
 833 ps, and share one record (``pd-06.rst``); pd-07 is the layout that ``make`` builds, signed off at
-both grades by signoff-09. pd-04 and pd-05 share one record (``pd-05.rst``). Slack in the pd and trial
+both grades by signoff-09 and released by signoff-10 (release 2.0). pd-04 and pd-05 share one record (``pd-05.rst``). Slack in the pd and trial
 rows is the layout tool's own figure after the ECO (trial-03: before the swaps), at the grade the row
 names, and in the signoff rows the sign-off command's, at 909 ps / 833 ps where the row has both.
 ``signoff.csv`` holds the main figures of signoff-09 (knysna_bin and knysna_bin_1200), written by the

@@ -102,23 +102,31 @@ Result
 ======
 
 Sign-off slack is ``signoff run --only slack,electrical`` on pd-06 at each grade and the whole run
-signoff-09 on pd-07. The project's checks ran on each final database.
+signoff-09 on pd-07. The project's checks ran on each final database. Power and drop are the sign-off
+command's power variants (eco-01: signoff-07; pd-07: signoff-09, the 833 ps figure from
+``power_func_1200``), estimates since the register file counts its typical power plus a fixed
+figure. Slack at TT and FF by mode is in ``runs/signoff-09.rst``.
 
-========================================  ==========================  ======================  ======================
-Figure                                    eco-01 (release 1.1)        pd-06                   pd-07
-========================================  ==========================  ======================  ======================
-Setup func / capture / shift, SS, 909 ps  +11.7 / +30.1 / +818.6      +58.6 / +96.7 / +955.7  +58.6 / +96.7 / +955.7
-Setup func / capture / shift, SS, 833 ps  -72.6 (layout timer, func)  +12.6 / +20.7 / +955.7  +12.6 / +20.7 / +955.7
-Hold func / capture / shift, FF           +8.8 / +8.8 / +13.0         +8.5 / +8.5 / +12.7     +8.5 / +8.5 / +12.7
-Flow slack after the ECO, setup / hold    +3.4 / +8.6 (909 ps)        +9.9 / +8.5 (833 ps)    +9.9 / +8.5 (833 ps)
-Shift chains, setup SS / hold FF          +685.6 / +8.6               +663.6 / +8.5           +663.6 / +8.5
-SLVT share                                0%                          0.62% (396)             0.63% (402)
-Hold buffers, share of cell area          2.80% (4,321)               4.70% (7,333)           4.70% (7,333)
-gclk insertion / skew at SS               308.3 / 52.0                306.3 / 54.2            306.3 / 54.2
-Register files ahead of the flops' mean   8 ps                        16 ps                   16 ps
-Utilization (cell area, um2)              52.67% (14,376)             53.68% (14,651)         53.68% (14,651)
-Router violations, overflow               0, 0                        0, 0                    0, 0
-========================================  ==========================  ======================  ======================
+=========================================  ==========================  ======================  ======================
+Figure                                     eco-01 (release 1.1)        pd-06                   pd-07
+=========================================  ==========================  ======================  ======================
+Setup func / capture / shift, SS, 909 ps   +11.7 / +30.1 / +818.6      +58.6 / +96.7 / +955.7  +58.6 / +96.7 / +955.7
+Setup func / capture / shift, SS, 833 ps   -72.6 (layout timer, func)  +12.6 / +20.7 / +955.7  +12.6 / +20.7 / +955.7
+Hold func / capture / shift, FF            +8.8 / +8.8 / +13.0         +8.5 / +8.5 / +12.7     +8.5 / +8.5 / +12.7
+Flow slack after the ECO, setup / hold     +3.4 / +8.6 (909 ps)        +9.9 / +8.5 (833 ps)    +9.9 / +8.5 (833 ps)
+Shift chains, setup SS / hold FF           +685.6 / +8.6               +663.6 / +8.5           +663.6 / +8.5
+SLVT share                                 0%                          0.62% (396)             0.63% (402)
+Hold buffers, share of cell area           2.80% (4,321)               4.70% (7,333)           4.70% (7,333)
+gclk insertion / skew at SS                308.3 / 52.0                306.3 / 54.2            306.3 / 54.2
+Register files ahead of the flops' mean    8 ps                        16 ps                   16 ps
+Utilization (cell area, um2)               52.67% (14,376)             53.68% (14,651)         53.68% (14,651)
+Router violations, overflow                0, 0                        0, 0                    0, 0
+Power in function at SS, 909 ps (mW)       68.95                       -                       68.89
+Drop in function at 909 ps, VDD / VSS      1.49% / 1.89%               -                       1.49% / 1.89%
+Power in function at SS, 833 ps (mW)       -                           -                       72.52
+Drop in function at 833 ps, VDD / VSS      -                           -                       1.56% / 1.98%
+Power in shift at SS (mW), drop VDD / VSS  10.73, 0.13% / 0.22%        -                       10.76, 0.13% / 0.19%
+=========================================  ==========================  ======================  ======================
 
 At 833 ps the tightest setup of pd-06 in sign-off is the ``tri_valid`` input into the intake's
 head clock gate (+12.6 ps), and the bank loop no longer binds: the layout tool's worst internal

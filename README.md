@@ -26,6 +26,15 @@ b5c4ea0, 117.5 minutes for both grades) gives SIGNOFF PASS at 1.1 GHz
 power variants, every project check and the shift group check pass beside them
 (`runs/signoff-09.rst`). The layout is recorded in `runs/pd-06.rst`.
 
+Release 2.0 is commit 00282e6 (tag v2.0). One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it, with an empty build folder and HOME (run signoff-10,
+`runs/signoff-10.rst`, 107.2 minutes), rebuilt the same layout (final DEF b494d8ff) and gave
+SIGNOFF PASS with `--release` at both grades: 29 checks passed in each, the record among them
+(22 of 22 figures against `runs/signoff.csv`); all four power variants, every project check
+and the shift group check passed, and the hand-off set of 17 files was built in
+`build/handoff/` with a manifest that says which file serves which grade. Releases 1.0 and
+1.1 stay buildable from their commits (below).
+
 ### What changed from release 1.1, and why
 
 - The GPU's faster speed grade runs gclk at 1.2 GHz. Release 1.1 met 909 ps with
@@ -61,7 +70,7 @@ tried again on pd-07 at both grades with the same result. The project's shift ti
 as well.
 
 CI (`make ci`) passes on a clean checkout (8 passed, 19 minutes, on commit aeca4d8). What
-stays open is listed in the run records and the closing notes of the records: six mutants
+stays open is listed in the run records: six mutants
 survive the bench (`tests/README.rst`), two of them in the shift-phase logic and a clock
 gate, which the project's shift group check catches; DRC ran on 60 of the die's 300
 windows; 96 of 53,788 compare points of the RTL check rest on random cycles; the
