@@ -142,5 +142,20 @@ macro clock step leaves a lead between 5 and 40 ps, and the twelve macros came o
 and +39.1 ps. A larger lead helps the reads and costs the writes; both stay positive in the
 what-if.
 
+Failed attempts
+===============
+
+Two stage runs of pd-06 stopped before it finished, and one check failed on its placed layout:
+
+- The first placement stopped in the scan stitch: ``clock gate test enable _025292_ depends on
+  shift-phase bits {0 1}, not one``. The stitch still matched groups by release 1.0's one-hot ring,
+  where each enable read one ring bit; each enable of the count decodes both bits. It now matches
+  them by the timer's logic values with the count held at each of its four states.
+- The first routing stage stopped at fill (``DPL-0050 No fillers found for SLVTN``), because the
+  rows were to be filled with regular and low threshold cells only; SLVT cells need SLVT fill
+  beside them, and the fill takes all three flavours again.
+- The floorplan check on the placed layout could not run (``STA-2141``, no Liberty read), since
+  the new group match needs the cells' functions; it now reads the slow libraries and passes.
+
 Not run on pd-06: the whole sign-off, the power and drop runs, and the netlist simulations. pd-07
 is the layout of signoff-09, where they all pass (``runs/signoff-09.rst``).
