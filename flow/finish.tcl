@@ -20,6 +20,20 @@ foreach flavour $flavours {
 }
 write_verilog -remove_cells $physical_cells $final.v
 
+# SPARE LIST
+# Name, cell and place of every spare, for the hand-off set.
+set spare_file [open $final.spares.csv w]
+puts $spare_file "name,cell,x_um,y_um,orient"
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[string match spare_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $spare_file [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+  }
+}
+close $spare_file
+
 # PARASITICS
 # ASAP7 has one set of extraction rules, which serves both corners.
 extract_routed $final.spef

@@ -260,5 +260,10 @@ swap_scan_flops
 # POWER GRID
 source $flow_dir/pdn.tcl
 
+# SPARE CELLS
+# Fixed groups of tied gates for metal-only changes. No later stage sizes, swaps, buffers or moves them.
+set spare_step tiles
+source $flow_dir/spares.tcl
+
 write_db $pd_dir/1_floorplan.odb
 write_def $pd_dir/1_floorplan.def

@@ -20,7 +20,8 @@ read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $def_file
 
 # LAYOUT VIEW
-# Cells, macros and the upper signal layers, without the supply mesh, which would cover everything.
+# Cells, macros and the upper signal layers, without the supply mesh, which would cover everything. The
+# spare cells are highlighted.
 set image $pd_dir/$stage.png
 set views [subst -nocommands {
   gui::fit
@@ -32,6 +33,7 @@ set views [subst -nocommands {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name spare_* -highlight 0
   save_image -width 900 $image
 }]
 gui::show $views false

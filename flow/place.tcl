@@ -24,6 +24,12 @@ stitch_scan_chains $pd_dir/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $density -skip_initial_place
+
+# SPARE CELLS BESIDE THE CLOCK-CROSSING LOGIC
+# These groups follow the logic that they serve, which moves by tens of microns in the timing-driven
+# placement, so they are placed after it; legalization then moves the few cells that they cover.
+set spare_step crossings
+source $flow_dir/spares.tcl
 save_stage 2_global_place
 
 # FLOW CHECKS

@@ -20,6 +20,11 @@ proc is_clock_gate {master} {
   return [regexp {^ICGx} [$master getName]]
 }
 
+# Spare cells stay out of the chains and the enable trees while they are tied.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -124,6 +129,9 @@ proc shift_enable_nets {} {
   set nets {}
   set phase_outputs {}
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+      continue
+    }
     if {[is_clock_gate [$inst getMaster]]} {
       set net [[$inst findITerm SE] getNet]
       if {$net eq "NULL"} {
@@ -243,7 +251,7 @@ proc stitch_scan_chains {chain_file} {
   set gates {}
   set flop_count 0
   foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set gate [clock_gate_of [[$inst findITerm CLK] getNet]]

@@ -28,7 +28,7 @@ proc vt_eligible {inst} {
   if {[$master isBlock] || [$inst isDoNotTouch]
       || ![regexp {_ASAP7_75t_(R|L)$} $name]
       || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|HB|TIE|FILLER|DECAP|TAPCELL)} $name]
-      || [regexp {^clk} [$inst getName]]} {
+      || [regexp {^(clk|spare_)} [$inst getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {

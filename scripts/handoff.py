@@ -146,6 +146,9 @@ entries = [
     (f"{design}.v", "8_final.v", "write_verilog in flow/finish.tcl, without tap, fill and decap cells", "final",
      BOTH),
     (f"{design}.spef", "8_final.spef", "extract_routed in flow/finish.tcl", "final", BOTH),
+    (f"{design}.spares.csv", "8_final.spares.csv",
+     "flow/finish.tcl: name, cell, place in um and orientation of each spare cell; the spare-cell check holds "
+     "them to the places that flow/spares.tcl gave them", "final", BOTH),
 ]
 for grade, (suffix, config) in grades.items():
     for mode in MODES:
