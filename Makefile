@@ -119,9 +119,14 @@ early-synth: $(SYNTH_NETLIST)
 	done; \
 	test $$failed -eq 0
 
+# The placed layout is held to the floorplan and scan rules, and its spare cells to their list.
 check-floorplan: $(PLACED).odb
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(PLACED).odb $(PIN) $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan.log)
+	@status=0; \
+	CHECK_DB=$(PLACED).odb $(PIN) $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan.log) || status=1; \
+	CHECK_DB=$(PLACED).odb CHECK_REPORT=$(CHECK_DIR)/spares_placed.rpt $(PIN) \
+	  $(call run_layout,scripts/check_spares.tcl,$(CHECK_DIR)/spares_placed.log) || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # The hand-off set goes to integration in one folder: GDS, abstract, final netlist, SPEF and Liberty views

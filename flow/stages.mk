@@ -120,7 +120,7 @@ layout-views: $(VIEWS) $(GRADE_SDCS)
 
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and fails the target on a miss or when it cannot run.
-LAYOUT_CHECKS := clock-tree slvt hold-buffers utilization shift-timing
+LAYOUT_CHECKS := clock-tree slvt hold-buffers utilization shift-timing spares
 .PHONY: $(LAYOUT_CHECKS:%=check-%) check-reset-x check-scan-shift checks
 
 $(LAYOUT_CHECKS:%=check-%): check-%: $(PD_DIR)/8_final.odb
@@ -147,10 +147,30 @@ check-scan-shift: $(PD_DIR)/8_final.odb
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(PD_DIR)/8_final.v --chains $(PD_DIR)/scan_chains.txt \
 	  --work $(CHECK_DIR)/scan_shift
 
+# The spare-cell check must fail on a copy of the final layout with a spare moved, and on one with a spare
+# joined to a logic net.
+.PHONY: check-spares-faults
+check-spares-faults: $(PD_DIR)/8_final.odb
+	@mkdir -p $(CHECK_DIR)/spares_faults
+	@missed=0; \
+	for fault in moved joined; do \
+	  CHECK_DB=$(PD_DIR)/8_final.odb SPARE_FAULT=$$fault BAD_DB=$(abspath $(CHECK_DIR))/spares_faults/$$fault.odb $(PIN) \
+	    $(call run_layout,tests/cases/spares/bad_layout.tcl,$(CHECK_DIR)/spares_faults/$$fault.make.log) > /dev/null; \
+	  status=0; \
+	  CHECK_DB=$(CHECK_DIR)/spares_faults/$$fault.odb SPARE_LIST=$(PD_DIR)/spares.csv \
+	    CHECK_REPORT=$(CHECK_DIR)/spares_faults/$$fault.rpt $(PIN) \
+	    $(call run_layout,scripts/check_spares.tcl,$(CHECK_DIR)/spares_faults/$$fault.log) \
+	    > $(CHECK_DIR)/spares_faults/$$fault.out || status=$$?; \
+	  grep -E '^(PASS|FAIL) spares' $(CHECK_DIR)/spares_faults/$$fault.out | sed "s/^/  $$fault: /"; \
+	  if [ $$status -ne 1 ]; then missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "PASS spares_faults: the spare-cell check failed on both bad layouts"; \
+	else echo "FAIL spares_faults: the spare-cell check did not fail on $$missed of 2 bad layouts"; exit 1; fi
+
 # All checks run, each to its end, and the target fails if any of them did.
 checks:
 	@failed=0; \
-	for check in $(LAYOUT_CHECKS) reset-x scan-shift; do \
+	for check in $(LAYOUT_CHECKS) spares-faults reset-x scan-shift; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=$$((failed + 1)); \
 	done; \
 	echo "project checks: $$failed failed"; \

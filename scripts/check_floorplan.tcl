@@ -366,7 +366,8 @@ run_check floorplan {
 
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    # Spare flops are tied and stay out of the chains until a change uses them.
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
     }
   }

@@ -8,6 +8,7 @@ from pathlib import Path
 
 from netlist_sim import ROOT, CannotRun, netlist_files, simulate
 
+SPARE_PREFIX = "spare_"
 EDGE_LIMIT = 27.0      # percent of the scan flops that one tclk edge may clock
 EXTRA_SHIFTS = 64      # bits checked at each chain's output beyond its length
 OPENING_EDGES = 16     # shift edges counted from the start state, before scan_en first falls
@@ -52,10 +53,12 @@ def read_chains(path):
 
 
 def read_clock_nets(text):
-    """Each scan flop of the netlist with the net on its clock pin."""
+    """Each scan flop of the netlist with the net on its clock pin. Spare flops are tied and in no chain."""
     flops = {}
     pattern = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
     for master, instance, pins in pattern.findall(text):
+        if instance.lstrip("\\").startswith(SPARE_PREFIX):
+            continue
         clock = re.search(r"\.CLK\(\s*(\\\S+\s|[^\s()]+)\s*\)", pins)
         if clock is None:
             raise CannotRun(f"scan flop {instance} has no clock net")
