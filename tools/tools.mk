@@ -22,6 +22,9 @@ COUNT_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # LAYOUT
+# The flow's hooks for the router's own commands.
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
