@@ -110,7 +110,9 @@ repair_timing -setup -setup_margin 2
 # Hold repair may take the kit's delay cells, which the general list bars with the other xp cells.
 # They cost about half the buffers and area of plain buffers for the same delay.
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 2
+# The parasitics are extracted here and the 2 ps margin is the reserve, so only ends under it are mended.
+# Padding the ends that met hold put 1,153 delay cells into pd-07 with no miss left.
+repair_hold_misses 2
 
 # Hold repair can leave a few ends in every round. Each one that misses by less than a delay cell and has
 # setup slack to spare gets such a cell right at its pin; the others stay for the report.

@@ -79,3 +79,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 # swaps put them, under their share.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 source $flow_dir/vt_swap.tcl
+
+# HOOKS
+# Hold repair that mends only the ends under the margin. A file named by LAYOUT_HOOKS may give the
+# router's own form of it.
+proc repair_hold_misses {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[env_or LAYOUT_HOOKS ""] ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -11,7 +11,7 @@ PYTHON ?= python3
 PIN ?=
 export PD_DIR
 
-LAYOUT_SHARED := flow/setup.tcl flow/modes.tcl flow/routing.tcl $(LAYOUT_SDC)
+LAYOUT_SHARED := flow/setup.tcl flow/modes.tcl flow/routing.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC)
 PD_STAMPS := $(PD_DIR)/stamps
 
 # Each stage after placement is redone when its inputs change in content, as synthesis and placement are:
