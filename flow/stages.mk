@@ -147,13 +147,13 @@ check-scan-shift: $(PD_DIR)/8_final.odb
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(PD_DIR)/8_final.v --chains $(PD_DIR)/scan_chains.txt \
 	  --work $(CHECK_DIR)/scan_shift
 
-# The spare-cell check must fail on a copy of the final layout with a spare moved, and on one with a spare
-# joined to a logic net.
+# The spare-cell check must fail on copies of the final layout with a spare moved, joined to a logic net,
+# resized or removed.
 .PHONY: check-spares-faults
 check-spares-faults: $(PD_DIR)/8_final.odb
 	@mkdir -p $(CHECK_DIR)/spares_faults
 	@missed=0; \
-	for fault in moved joined; do \
+	for fault in moved joined resized removed; do \
 	  CHECK_DB=$(PD_DIR)/8_final.odb SPARE_FAULT=$$fault BAD_DB=$(abspath $(CHECK_DIR))/spares_faults/$$fault.odb $(PIN) \
 	    $(call run_layout,tests/cases/spares/bad_layout.tcl,$(CHECK_DIR)/spares_faults/$$fault.make.log) > /dev/null; \
 	  status=0; \
@@ -164,8 +164,8 @@ check-spares-faults: $(PD_DIR)/8_final.odb
 	  grep -E '^(PASS|FAIL) spares' $(CHECK_DIR)/spares_faults/$$fault.out | sed "s/^/  $$fault: /"; \
 	  if [ $$status -ne 1 ]; then missed=$$((missed + 1)); fi; \
 	done; \
-	if [ $$missed -eq 0 ]; then echo "PASS spares_faults: the spare-cell check failed on both bad layouts"; \
-	else echo "FAIL spares_faults: the spare-cell check did not fail on $$missed of 2 bad layouts"; exit 1; fi
+	if [ $$missed -eq 0 ]; then echo "PASS spares_faults: the spare-cell check failed on all 4 bad layouts"; \
+	else echo "FAIL spares_faults: the spare-cell check did not fail on $$missed of 4 bad layouts"; exit 1; fi
 
 # All checks run, each to its end, and the target fails if any of them did.
 checks:

@@ -1,8 +1,9 @@
 source [file join [file dirname [file normalize [info script]]] .. .. .. scripts check_common.tcl]
 
 # A copy of the final layout with one fault of the kind that SPARE_FAULT names, for the spare-cell check
-# to fail on: moved (the first listed spare two sites to the east) or joined (the output of the first
-# spare inverter onto the net of the first logic cell's output).
+# to fail on: moved (the first listed spare two sites to the east), joined (the output of the first
+# spare inverter onto the net of the first logic cell's output), resized (that inverter to INVx3) or
+# removed (the first spare buffer).
 set fault [env_or SPARE_FAULT ""]
 set out_file [env_or BAD_DB ""]
 if {$out_file eq ""} {
@@ -39,8 +40,26 @@ switch $fault {
     [$spare findITerm Y] connect $net
     puts "bad layout: [$spare getName]/Y joined to [$net getName], the output of [$inst getName]"
   }
+  resized {
+    set inst [$block findInst [lindex [lsearch -all -inline $spares *_inv0] 0]]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+    puts "bad layout: [$inst getName] resized to INVx3"
+  }
+  removed {
+    set inst [$block findInst [lindex [lsearch -all -inline $spares *_buf] 0]]
+    set name [$inst getName]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $inst
+    puts "bad layout: $name removed"
+  }
   default {
-    error "SPARE_FAULT must be moved or joined, not '$fault'"
+    error "SPARE_FAULT must be moved, joined, resized or removed, not '$fault'"
   }
 }
 write_db $out_file
