@@ -33,6 +33,11 @@ pd-06       2026-12-21  final and views     +9.9      0         +8.5          0 
 pd-07       2026-12-21  final and views     +9.9      0         +8.5          0         0      14,651 (53.7%), 833 ps, 402 SLVT
 signoff-09  2026-12-21  sign-off (whole)    +12.6     0         +8.5          0         0      pd-07: PASS at both (+58.6 at 909)
 signoff-10  2026-12-21  release 2.0         +12.6     0         +8.5          0         0      pd-07 clean, --release: PASS at both
+pd-08       2026-12-21  global route        -         -         -             1         -      first spare stage: stopped
+pd-09       2026-12-21  final and views     +17.4     0         +3.1          0         0      14,735 (53.98%), 109 spare groups
+pd-09b      2026-12-21  clock tree          -         -         -             -         -      macro clock trim: stopped
+pd-09r      2026-12-21  final and views     +9.9      0         +2.4          0         0      14,715 (53.91%): not taken
+signoff-11  2026-12-21  sign-off (whole)    +25.0     0         +3.2          0         0      pd-09: PASS at both (+101.0 at 909)
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -40,9 +45,12 @@ shift-phase ECO of release 1.1 on pd-05's final database, signoff-07 its sign-of
 release run of 1.1, all at commits of release 1.1 (tag v1.1). trial-03 timed eco-01 at 833 ps with
 threshold swaps in a scratch session. pd-06 and pd-07 are the layouts of release 2.0, built against
 833 ps, and share one record (``pd-06.rst``); pd-07 is the layout that ``make`` builds, signed off at
-both grades by signoff-09 and released by signoff-10 (release 2.0). pd-04 and pd-05 share one record (``pd-05.rst``). Slack in the pd and trial
-rows is the layout tool's own figure after the ECO (trial-03: before the swaps), at the grade the row
-names, and in the signoff rows the sign-off command's, at 909 ps / 833 ps where the row has both.
-``signoff.csv`` holds the main figures of signoff-09 (knysna_bin and knysna_bin_1200), written by the
-sign-off command's ``--record``. The hold column of the signoff rows is the sign-off command's; in
-shift it times no scan flop, and the project's shift timing check gives +8.5 ps there on pd-07.
+both grades by signoff-09 and released by signoff-10 (release 2.0). pd-08, pd-09 and the trials
+pd-09b and pd-09r of release 2.1 share one record (``pd-09.rst``); pd-09, with spare cells, is the
+layout that ``make`` builds, signed off at both grades by signoff-11. pd-04 and pd-05 share one
+record (``pd-05.rst``). Slack in the pd and trial rows is the layout tool's own figure after the ECO
+(trial-03: before the swaps), at 833 ps from pd-06 on, and in the signoff rows the sign-off
+command's, at 833 ps with the 909 ps figure where the row has both. ``signoff.csv`` holds the main
+figures of signoff-11 (knysna_bin and knysna_bin_1200), written by the sign-off command's
+``--record``. The hold column of the signoff rows is the sign-off command's; in shift it times no
+scan flop, and the project's shift timing check gives +3.1 ps there on pd-09.
