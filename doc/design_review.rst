@@ -318,3 +318,78 @@ grades, since 833 ps is tighter at every port and crossing and hold does not cha
        count of the 28% share.
      - SLVT share after each swap step (``vt_swap`` lines of the layout logs, quoted
        in the pd-06 record); ``make check-slvt`` on pd-07 (signoff-09)
+
+Review of the spare cells
+=========================
+
+Release 2.1 is release 2.0 with spare cells in the base layers. The plan's spare-cell
+section was reviewed against the requirements, release 2.0's run records, flow
+scripts, scan stitch and checks, the clock gate wrapper, the sign-off command's help
+and the kit's LEF and Liberty. The plan was fixed for each row below, and no target
+was eased. The same review found that a group takes 1.341 um2, that 93 tiles lie
+clear of the macros and halos, that tiles fitted to the core with halo groups moved
+to the halo's edge keep every logic cell within about 11 um of a group, that the
+timer reads a tied flop clock as a constant with no unconstrained endpoint, and that
+one used spare flop keeps each tclk edge at 25.0% of the scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare SDFHx1 placed before global placement is taken by the scan stitch as a
+       chain flop, which stops on it because its clock is a tie and not behind a clock
+       gate. Added after the stitch, it shows in the floorplan check as a scan flop in
+       no chain and off the scan-enable tree, and the scan shift check stops on it.
+     - serious
+     - Cells with the spare prefix stay out of the stitch, the shift-enable match, the
+       floorplan check and the scan shift check while they are tied. A used spare flop
+       is listed in the chain file.
+     - placement of pd-09 (17,267 scan flops, 16 chains of 1,079 and 1,080);
+       ``make check-floorplan`` and ``make check-scan-shift`` on pd-09; the spare-cell
+       check
+   * - M2
+     - Tied spares raise no structure finding, since that check judges the design's
+       ports, so an allow entry for the prefix matches nothing and fails sign-off. In a
+       metal-only change the frozen check compares cell type and place, so a frozen
+       exception for spares matches nothing either. A spare check that fails on any
+       connection but ties would fail the planned change itself.
+     - serious
+     - The sign-off tables carry no spare entry. The spare-cell check passes a tied
+       spare or one named on the change's list of used spares.
+     - sign-off of both grades on pd-09 (signoff-11); the spare-cell check failing on a
+       moved spare and on a spare joined to a logic net (``make check-spares-faults``)
+   * - M3
+     - Every register sits behind a clock gate with its own enable, only 13 of 1,179
+       gates are always on, and the register port's side has none. A spare flop on the
+       nearest gclk leaf would load only with its neighbour's enable, and one beside
+       the register port would make a gclk to cfg_clk crossing with no synchronizer.
+     - serious
+     - An ICGx1 in every second group and in the four groups beside the clock-crossing
+       logic. A used spare flop is clocked through a spare ICG from the ungated tree of
+       its own domain, with its test enable on the shift enable of the group that it
+       joins, and the clock tree, crossing, shift timing and scan shift checks run again.
+     - the procedure in the integration notes (Metal-only changes); the sign-off of
+       the next change
+   * - M4
+     - At 833 ps the layout of release 2.0 has +12.6 ps at SS and 92 placed endpoints
+       under 41.7 ps, most in the bank decision loop. An RVT NAND2xp5 takes 27 to 41 ps
+       at SS before an 11 um detour, and a metal-only fix cannot swap, size or buffer,
+       so no such fix on those paths closes at 1.2 GHz.
+     - serious
+     - Spares are LVT. A fix is budgeted at about 45 ps, and the layout record lists
+       the endpoints at 833 ps under that by class, as paths that need new base layers.
+     - the pd-09 record (227 endpoints under +45 ps on pd-09); the integration notes
+   * - M5
+     - The chains hold 1,080 or 1,079 flops. A used spare stitched into its nearest
+       chain makes 1,081 against 1,079 and breaks the one-flop balance that the
+       floorplan check holds.
+     - moderate
+     - A used spare flop joins the nearest chain of its shift group that is not the
+       group's longest.
+     - the procedure in the integration notes; the floorplan check of the next change

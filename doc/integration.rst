@@ -6,19 +6,20 @@ Knysna-BIN is placed six times on the GPU, once per graphics cluster. Each copy 
 flat hard block of 198.072 x 141.480 um in ASAP7, with its own clock tree, power grid
 and scan chains. These notes list what the chip must provide and what it may rely on.
 
-Release 2.0 is one layout of release 1.1's RTL that serves two speed grades, gclk at
-1.1 GHz and at 1.2 GHz (see Speed grades). The layout is pd-07 (final DEF sha256
-b494d8ff, netlist 1126dfeb). It was built against the 1.2 GHz constraints and reached
-from release 1.1 by threshold swaps and the flow's repairs, and its outline, macros,
-pins, power grid and layers are release 1.1's. The project's SLVT check
-(``make check-slvt``) counts 402 SLVT cells of 63,493 on pd-07 (0.63%).
+Release 2.1 is one layout of release 1.1's RTL that serves two speed grades, gclk at
+1.1 GHz and at 1.2 GHz (see Speed grades), with spare cells in its base layers for
+metal-only changes (see Metal-only changes). The layout is pd-09 (final DEF sha256
+bd0feb83, netlist 181f0b54). It was built against the 1.2 GHz constraints and reached
+by threshold swaps and the flow's repairs, and its outline, macros, pins, power grid
+and layers are release 1.1's and 2.0's. The project's SLVT check
+(``make check-slvt``) counts 400 SLVT cells of 63,575 on pd-09 (0.63%).
 
 Every figure names the run that made it. The clock and slack figures come from the
-clock and slack report (``make report-clocks``) on pd-07, which times the layout on
-its own extraction. signoff-09 is the whole sign-off of pd-07 at both grades, with
+clock and slack report (``make report-clocks``) on pd-09, which times the layout on
+its own extraction. signoff-11 is the whole sign-off of pd-09 at both grades, with
 the power runs beside it. Figures that rest on the register file's typical-only
-timing view, or on the fixed macro power, are estimates. Release 1.1's figures are in
-the notes of its own commit (tag v1.1).
+timing view, or on the fixed macro power, are estimates. The figures of releases 1.1 and 2.0
+are in the notes of their own commits (tags v1.1 and v2.0).
 
 Clocks and resets
 =================
@@ -33,33 +34,33 @@ at each flop and register-file clock pin, with the 5% on-chip variation of the
 constraints. We give the earliest early arrival, the mean of the early and late
 arrivals, and the latest late arrival. Each corner was timed in a session of its own.
 The clock tree does not depend on the grade, and the report gives the same insertion
-with the constraints of either grade (pd-07, ``make report-clocks``):
+with the constraints of either grade (pd-09, ``make report-clocks``):
 
 =======  =======  ==============  ======  =========================  =========================
 Clock    Mode     Sinks           Count   SS, ps (earliest, mean,    FF, ps (earliest, mean,
                                           latest)                    latest)
 =======  =======  ==============  ======  =========================  =========================
-gclk     func     flops           17,197  224.6, 266.1, 306.3        135.5, 160.8, 185.0
-gclk     func     register files  24      213.2, 253.8, 301.4        127.5, 152.3, 181.8
-cfg_clk  func     flops           80      127.1, 142.3, 156.8        75.8, 85.6, 95.1
-tclk     capture  flops           17,279  259.7, 306.5, 350.3        160.4, 187.7, 213.8
-tclk     capture  register files  24      250.3, 294.4, 345.5        152.5, 179.1, 210.6
-tclk     shift    flops           17,279  259.7, 306.5, 350.3        160.4, 187.7, 213.8
+gclk     func     flops           17,197  224.2, 260.4, 298.5        134.6, 157.9, 182.2
+gclk     func     register files  24      224.2, 250.4, 275.8        137.5, 151.6, 165.9
+cfg_clk  func     flops           80      132.7, 147.4, 163.8        78.5, 87.5, 97.2
+tclk     capture  flops           17,279  262.1, 302.0, 347.3        159.6, 184.9, 217.7
+tclk     capture  register files  24      262.1, 292.0, 320.9        162.4, 178.5, 194.8
+tclk     shift    flops           17,279  262.1, 302.0, 347.3        159.6, 184.9, 217.7
 =======  =======  ==============  ======  =========================  =========================
 
 The register-file count is the write and read clock pins of the twelve macros.
 
-- The neighbours balance their gclk roots to the mean arrival at the flops, 266.1 ps
-  at SS and 160.8 ps at FF, in both grades. The triangle and L2 port budgets are set
+- The neighbours balance their gclk roots to the mean arrival at the flops, 260.4 ps
+  at SS and 157.9 ps at FF, in both grades. The triangle and L2 port budgets are set
   against that mean. The sign-off command measures the mean and the skew at the port
-  registers itself (266.1 ps at SS and 161.0 ps at FF in signoff-09, with 9.4 ps of port-register
-  skew at SS, against 45.5 ps at 1.1 GHz and 41.7 ps at 1.2 GHz).
+  registers itself (260.4 ps at SS and 158.1 ps at FF in signoff-11, with 11.8 ps of
+  port-register skew at SS, against 45.5 ps at 1.1 GHz and 41.7 ps at 1.2 GHz).
 - The limit stays at 350 ps to every flop and register-file pin at SS, with 80 ps of
-  skew. The project's clock tree check (``make check-clock-tree``) reads 306.3 ps and
-  54.2 ps of skew on pd-07, over 17,197 flops and 24 register-file pins, with the
-  register files clocked 16 ps ahead of the flops' mean.
+  skew. The project's clock tree check (``make check-clock-tree``) reads 298.5 ps and
+  34.6 ps of skew on pd-09, over 17,197 flops and 24 register-file pins, with the
+  register files clocked 13 ps ahead of the flops' mean.
 - tclk passes its own root buffers ahead of the gclk multiplexer, so it arrives about
-  40 ps later than gclk. The 350 ps limit is gclk's.
+  40 ps later than gclk (347.3 ps at the latest flop). The 350 ps limit is gclk's.
 - In shift the register files see no tclk edge, because their clock gates are held off.
 - ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each domain may be
   reset alone. The gclk domain stays in reset for at least 32 gclk cycles after its
@@ -68,7 +69,8 @@ The register-file count is the write and read clock pins of the twelve macros.
 Ports
 =====
 
-All signal pins are on M4 and M5, counted from the PINS section of pd-07's final DEF.
+All signal pins are on M4 and M5, counted from the PINS section of pd-09's final DEF
+(the same pins as releases 1.1 and 2.0).
 
 =====  =====  ===================================================  ====  ===================
 Edge   Layer  Ports                                                Pins  Span (um)
@@ -118,7 +120,7 @@ The L2 slice must grant credits only while ``l2_link_up`` is high, and never mor
 Slack at the ports and inside
 =============================
 
-The slack that the block leaves comes from the clock and slack report on pd-07
+The slack that the block leaves comes from the clock and slack report on pd-09
 (``make report-clocks``, with ``REPORT_GRADE=_1200`` for the 1.2 GHz grade), with the
 derates of the constraints (5% on cells and nets, 10% on the register file). Setup is
 at SS and hold at FF, in ps. Only the gclk period differs between the grades, so the
@@ -130,10 +132,10 @@ In the 1.1 GHz grade (909 ps):
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       57.8        87.3        715.4       25.9        20.8        16.4
-Register to output      144.0       6,973.6     663.6       41.5        40.3        212.1
-Register to register    85.9        9,093.0     1,411.6     8.5         8.5         8.5
-Reset pins              168.6       168.6       893.7       none        none        64.8
+Input to register       95.9        93.4        769.3       19.1        15.6        16.2
+Register to output      156.0       6,922.2     731.3       46.3        46.6        233.5
+Register to register    94.3        9,103.0     1,496.1     3.1         3.1         3.1
+Reset pins              187.4       187.4       943.9       none        none        32.6
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the 1.2 GHz grade (833 ps):
@@ -142,39 +144,44 @@ In the 1.2 GHz grade (833 ps):
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       11.8        11.3        715.4       25.9        20.8        16.4
-Register to output      106.0       6,973.6     663.6       41.5        40.3        212.1
-Register to register    9.9         9,093.0     1,411.6     8.5         8.5         8.5
-Reset pins              92.6        92.6        893.7       none        none        64.8
+Input to register       55.9        17.4        769.3       19.1        15.6        16.2
+Register to output      118.0       6,922.2     731.3       46.3        46.6        233.5
+Register to register    18.3        9,103.0     1,496.1     3.1         3.1         3.1
+Reset pins              111.4       111.4       943.9       none        none        32.6
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
-- In function the worst input path in both grades runs from ``tri_valid`` to the
-  enable of the clock gate ``u_tri_intake.u_cg_head``, and the worst output path ends
-  at ``l2_wr_addr[29]``. The worst hold at an input is from ``tri_data[104]`` into
-  ``u_tri_intake.head[150]``, and at an output on ``l2_wr_data[105]``.
-- Inside, setup is tightest in both grades from ``u_tri_intake.head[141]`` into
-  ``u_coarse_walker.first[229]``, and hold at the scan input of
-  ``g_append[6].u_append_bank.g_entry[13].entry[8]``.
-- In capture the worst input path is ``rst_n``, which drives the domain reset directly
-  in test mode and is bounded to one gclk period of the grade.
+- In function the worst input path runs from ``l2_credit`` into
+  ``u_flush_writer.credit_in`` at 1.1 GHz and from ``tri_valid`` into
+  ``u_tri_intake.tri_ready`` at 1.2 GHz, and the worst output path ends at
+  ``l2_wr_addr[28]``. The worst hold at an input is from ``tri_data[119]`` into
+  ``u_tri_intake.skid[111]``, and at an output on ``l2_wr_data[26]``.
+- Inside, setup is tightest in both grades from ``u_coarse_walker.walk[53]`` into
+  ``u_fine_tester.hits[34]``, and hold at the scan input of
+  ``g_append[2].u_append_bank.g_entry[47].entry[1]``, a chain link inside one bank.
+- In capture the worst input path is ``cfg_rst_n``, which drives the domain reset
+  directly in test mode and is bounded to one gclk period of the grade.
 - In shift the tightest register-to-register setup is the test enable of a clock gate,
   from the phase count.
 - Flat timing at the chip can read hold inside the block a few ps worse than the block
-  alone. The chip should leave that margin and not count on the 8.5 ps in full.
+  alone. The block keeps only 3.1 ps (release 2.0: 8.5 ps), because the ECO stage no
+  longer pads endpoints that meet hold, so the chip should time the block's chain links
+  flat at FF and not count on that margin.
 
 These figures are the layout tool's, on the layout's own extraction. The sign-off
-command extracts again and times both grades (signoff-09: setup at SS +58.6 ps in
-function and +96.7 ps in capture at 1.1 GHz, +12.6 ps and +20.7 ps at 1.2 GHz, both at
-ports, from ``tri_valid`` and ``rst_n``; hold at FF +8.5 ps in every mode and grade). Where the two differ at a port,
-the chip should take the smaller figure.
+command extracts again and times both grades (signoff-11: setup at SS +101.9 ps in
+function and +101.0 ps in capture at 1.1 GHz, from ``l2_credit`` and ``cfg_rst_n``;
++27.9 ps in function at 1.2 GHz, inside, from ``u_reset_hold.holding`` into the pass
+sequencer's accept clock gate, and +25.0 ps in capture from ``cfg_rst_n``; hold at FF
++3.2 ps in function and capture at both grades). Where the two differ at a port, the
+chip should take the smaller figure.
 
 The sign-off timer stops tclk at every clock gate whose functional enable is held low,
 which in shift is every gate, so in shift it times only the ungated registers
-(12 registers in signoff-09, with +955.7 ps of setup at SS and +12.7 ps of hold at FF).
+(12 registers in signoff-11, with +910.0 ps of setup at SS and +12.3 ps of hold at FF).
 The shift column above and the project's shift timing check
 (``make check-shift-timing``) are therefore the timing of the chains and scan ports at
 400 MHz. The check times every scan flop on tclk in shift and stands in for sign-off
-there. On pd-07 it reads +663.6 ps of setup at SS, at ``scan_out[3]``, and +8.5 ps of
+there. On pd-09 it reads +731.3 ps of setup at SS, at ``scan_out[10]``, and +3.1 ps of
 hold at FF, over 17,267 scan flops. Hold along the chains is also timed by sign-off in
 capture, where every group takes the same edge. In the shift column, hold from the
 functional inputs to the D pins is left out, because ``scan_en`` holds every scan flop
@@ -190,7 +197,7 @@ y = 70.740 + 50 j um, and the VSS bumps 25 um further in both.
 
 Each bump has a 16 um pad, which feeds the block's M9 straps of its net that cross it,
 at their crossings with the M8 straps of the same net. These points are the sources of
-the IR analysis. The grid is release 1.1's, and the M8 and M9 straps of pd-07 are
+the IR analysis. The grid is release 1.1's, and the M8 and M9 straps of pd-09 are
 those of pd-05, so the sources are the 88 points under 15 VDD bumps and 72 under 12 VSS
 bumps that ``make power-sources`` gave on pd-05. M8 and M9 carry only power inside
 the block, and its signals stay on M1 to M7.
@@ -205,22 +212,22 @@ grade has its own power runs in function and in shift:
 =======  ========  ===================================================  ================
 Grade    Mode      Power at SS, VDD drop, VSS drop                      Run
 =======  ========  ===================================================  ================
-1.1 GHz  function  68.89 mW, 1.49%, 1.89%                               ``power_func``
-1.1 GHz  shift     10.76 mW, 0.13%, 0.19%                               ``power_shift``
-1.2 GHz  function  72.52 mW, 1.56%, 1.98%                               ``power_func_1200``
-1.2 GHz  shift     10.77 mW, 0.13%, 0.19%                               ``power_shift_1200``
+1.1 GHz  function  69.24 mW, 1.49%, 1.89%                               ``power_func``
+1.1 GHz  shift     10.91 mW, 0.12%, 0.22%                               ``power_shift``
+1.2 GHz  function  72.89 mW, 1.56%, 1.98%                               ``power_func_1200``
+1.2 GHz  shift     10.91 mW, 0.13%, 0.23%                               ``power_shift_1200``
 =======  ========  ===================================================  ================
 
 The drop is static, at SS, from the sources above, and is linear in current. The limit
-is 3% per rail at 1.25 times the power, which gives 1.86% and 2.36% at 1.1 GHz and
-1.95% and 2.47% at 1.2 GHz in function. The worst points in function lie at the register
+is 3% per rail at 1.25 times the power, which gives 1.86% and 2.37% at 1.1 GHz and
+1.95% and 2.48% at 1.2 GHz in function. The worst points in function lie at the register
 files ``u_bank[5]`` (VDD) and ``u_bank[2]`` (VSS) in both grades, and in shift at clock
-buffers. All figures are from signoff-09.
+buffers. All figures are from signoff-11.
 
 Each register file counts the specification's 2 mW in function and 0.2 mW in shift, on
 top of its typical Liberty view, so every power figure and drop is an estimate
-(the register files take 56.92 of 68.89 mW at 1.1 GHz and 59.55 of 72.52 mW at 1.2 GHz
-in function, and 3.95 mW of 10.76 mW in shift; signoff-09). The
+(the register files take 56.92 of 69.24 mW at 1.1 GHz and 59.55 of 72.89 mW at 1.2 GHz
+in function, and 3.95 mW of 10.91 mW in shift; signoff-11). The
 shift figure is taken over 4,400 tclk edges of random data, after the chains have been
 filled end to end (the testbench's shift run).
 
@@ -235,7 +242,8 @@ in shift. tclk runs at 100 MHz in capture and at 400 MHz in shift. In test mode 
 reset pin drives its domain reset directly.
 
 The 17,267 scan flops form 16 chains, ``scan_in[k]`` to ``scan_out[k]``, in four shift
-groups of four chains (pd-07, from its chain list ``scan_chains.txt``):
+groups of four chains (pd-09, from its chain list ``scan_chains.txt``, the same lengths
+as release 2.0). Spare flops are in no chain:
 
 =====  ========  ===============================  ==========
 Group  Chains    Lengths (flops)                  Scan flops
@@ -263,10 +271,10 @@ where all groups capture together.
   inverted once per flop. ``scan_out[k]`` is the last flop's output gated by
   ``test_mode``, and stays 0 in function.
 - One tclk edge in shift clocks at most the largest group, 4,317 of the 17,267 scan
-  flops (25.0%, against 27%). The shift simulation of pd-07's final netlist
+  flops (25.0%, against 27%). The shift simulation of pd-09's final netlist
   (``make check-scan-shift``) starts from each of the four states of the phase count
   with ``scan_en`` high before the first edge (4,316 to 4,317 of the
-  17,267 scan flops on every edge, and all 16 chains end to end, in signoff-09's project
+  17,267 scan flops on every edge, and all 16 chains end to end, in signoff-11's project
   checks).
 - The register files' enables are held low in shift. Memory BIST runs from the CONTROL
   register in function and reports one fail bit per macro.
@@ -298,7 +306,7 @@ resets). Power does depend on it, and ``power.csv`` in the hand-off set gives th
 power runs of both grades (see Placement and power).
 
 Paths into and out of the register files rest on their typical-only timing view, so
-their slack is an estimate. ``make report-macro-paths`` on pd-07 gives their worst
+their slack is an estimate. ``make report-macro-paths`` on pd-09 gives their worst
 setup slack at SS in func, nominal (the view with its 10% derate) and in a what-if.
 The what-if slows the macro's delays by a further factor of 1.490 and its setup
 checks by 1.490, the kit's SS-to-TT ratio of a scan flop's clock-to-output. In ps:
@@ -306,23 +314,85 @@ checks by 1.490, the kit's SS-to-TT ratio of a scan flop's clock-to-output. In p
 =======  =============  ==============  =============  ==============
 Grade    Read, nominal  Write, nominal  Read, what-if  Write, what-if
 =======  =============  ==============  =============  ==============
-1.1 GHz  211.9          124.7           94.4           100.2
-1.2 GHz  135.9          48.7            18.4           24.2
+1.1 GHz  206.9          159.5           89.4           135.0
+1.2 GHz  130.9          83.5            13.4           59.0
 =======  =============  ==============  =============  ==============
 
-The worst read runs from ``u_bank[0]`` into the BIST fail flag ``u_mbist.fail[0]``,
-and the worst write from ``u_flush_writer.b_older`` into the write data of
-``u_replay[0]``. The chip should not count on that slack in full.
+The worst read runs from ``u_bank[6]`` into the BIST fail flag ``u_mbist.fail[6]``,
+and the worst write from ``u_flush_writer.b_newer`` into the write data of
+``u_replay[1]``. The chip should not count on that slack in full.
+
+Metal-only changes
+==================
+
+From release 2.1 the base layers carry 109 groups of tied spare cells, so that a fix
+found after the base layers are made can be wired in metal and vias alone. A change
+of that kind may add and remove wires on M2 to M7 and vias V1 to V6. The cells, their
+M1, the fill, the places of every cell and the M8 and M9 supply mesh stay as they are.
+
+Each group holds 2 INVx2, 2 NAND2xp5, 2 NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, AO22x1,
+BUFx4, one SDFHx1, one TIELOx1 and one TIEHIx1, all LVT, and 57 of the groups also an
+ICGx1. One group stands on each 15.07 x 15.48 um tile of the core that carries logic, two
+beside the register port's cfg_clk registers, one beside the shift-phase count and one
+beside the gclk reset synchronizer. Cells are named ``spare_<column>_<row>_<cell>`` by
+tile (a letter after the row marks the four extra groups), and
+``knysna_bin.spares.csv`` in the hand-off set gives each one's cell and place. Every
+input is tied to its own group's TIELO or TIEHI and every output is open; the flop's
+clock is tied low. The groups by the unit whose cells stand nearest (pd-09,
+``make check-spares``):
+
+========================  ======  ==============================================
+Region                    Groups  Where
+========================  ======  ==============================================
+append banks 0 to 7       92      the banks' logic in the west, middle and east
+                                  thirds, 8 to 14 groups a bank
+coarse walker             10      west edge
+register port and config  2       south edge, west third, beside cfg_clk logic
+flush writer and replay   5       east third, beside the replay macros
+========================  ======  ==============================================
+
+Every logic cell lies within 11.9 um of a group. The groups take 161.2 um2, 1.4% of the
+cell area.
+
+A gate fix reconnects the spare's inputs from its tie net to the logic and its output
+to the load, and leaves the rest of the group tied. A fix that needs a register uses a
+spare SDFHx1 clocked through a spare ICGx1, never from a gclk leaf, because every
+register of the block sits behind a clock gate with its own enable and the register
+port's side has none:
+
+- the ICG's clock input joins the ungated tree of the register's own domain, the net
+  that feeds that domain's clock gates (gclk or cfg_clk); a register that takes data
+  from the other domain needs a synchronizer made of two such flops;
+- the ICG's test enable joins the shift enable of the shift group whose chain the flop
+  will join, and its enable is the fix's own;
+- the flop joins the nearest chain of that group that is not the group's longest, so
+  that the chains stay balanced to one flop, and the chain file lists it.
+
+A fix adds at least one gate and up to about 11 um of wire, about 45 ps at SS. The
+layout cannot swap, size or buffer in a metal-only change, so a fix on a path with less
+slack than that at 833 ps needs new base layers. On pd-09, 227 endpoints are such paths:
+53 in the banks' decision loop (worst +25.4 ps), 13 clock-gate enables (+21.2 ps) and
+161 in the rest of the pipeline (+18.3 ps); none into the register files or at the
+ports (``make report-endpoints REPORT_THRESHOLD=45``). At 909 ps every endpoint has at
+least +94 ps.
+
+A metal-only change is an ECO on release 2.1's routed database with its own sign-off
+configuration, with a [frozen] table that keeps the base layers, pins and outline.
+Both grades' whole sign-offs judge it, with the clock tree, crossings, slack and scan
+checks among them, and so do the project's checks: the spare-cell check with the
+change's list of used spares (``SPARE_USED``), which fails on any other spare that is
+moved, resized or joined to logic, the clock tree check, the shift timing check, the
+scan shift simulation from every start state, the floorplan and scan check, and the
+four-state reset check.
 
 Hand-off files
 ==============
 
-Release 2.0 is handed over from ``build/handoff/``, which ``make signoff`` fills from
+Release 2.1 is handed over from ``build/handoff/``, which ``make signoff`` fills from
 the final layout (``build/pd/``) and the sign-off power runs of both grades on it
-(``make handoff`` alone). The set is release 1.1's with the three SDC files of the
-1.2 GHz grade added. ``MANIFEST.rst`` gives each file's grade, size, checksum, and
-the stage and commit that made it. Releases 1.0 and 1.1 are rebuilt and handed over
-from their own commits (tags v1.0 and v1.1).
+(``make handoff`` alone). The set is release 2.0's with the spare-cell list added. ``MANIFEST.rst`` gives each file's grade, size, checksum, and
+the stage and commit that made it. Releases 1.0, 1.1 and 2.0 are rebuilt and
+handed over from their own commits (tags v1.0, v1.1 and v2.0).
 
 =====================================  ========================================  ======================
 File                                   Content                                   Made by
@@ -346,6 +416,8 @@ File                                   Content                                  
                                        shift) at one corner (SS, FF), written    session a view
                                        without the input driving cell, for both
                                        grades
+``knysna_bin.spares.csv``              name, cell, place and orientation of      final stage
+                                       every spare cell
 ``power.csv``                          power of each grade in function and       ``make handoff``, from
                                        shift at SS with its parts, the drop on   the power runs
                                        each rail, and the macro figures used

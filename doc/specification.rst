@@ -559,3 +559,46 @@ stage swaps cells on macro paths until the what-if also meets. Both of release 2
 figures are estimates:
 at 833 ps the worst read leaves +135.9 ps derated and +18.4 ps in the what-if, the worst
 write +48.7 ps and +24.2 ps (pd-07, ``make report-macro-paths``).
+On release 2.1's layout the worst read leaves +130.9 ps and +13.4 ps, the worst write
++83.5 ps and +59.0 ps (pd-09), since its register files are clocked 6.7 to 18.5 ps ahead
+of the flops where release 2.0's stood up to 39 ps ahead.
+
+Spare cells
+===========
+
+Release 2.1 is release 2.0 with spare cells in the base layers, so that a fix found
+later can be made in metal and vias alone. RTL, constraints, outline, pins, macros,
+grid, layers and both grades' limits are release 2.0's.
+
+=================  =====================================================================
+Item               Plan
+=================  =====================================================================
+Group              2 INVx2, 2 NAND2xp5, 2 NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, AO22x1,
+                   BUFx4, SDFHx1, TIELOx1 and TIEHIx1 (1.341 um2); every second group
+                   also an ICGx1 (0.26 um2)
+Threshold          LVT, since a metal-only fix cannot change a spare's flavour or size
+Pitch              one group per tile of 15.07 x 15.48 um (13 x 9 tiles fitted to the
+                   core) that has 10% or more of its area in rows that carry logic, at
+                   the nearest free place to the tile's centre, so at a halo's edge where
+                   the tile falls on a macro; two more beside the register port's cfg_clk
+                   registers, one beside the shift-phase count and one beside the gclk
+                   reset synchronizer, with an ICGx1 each
+Place              fixed before the logic is legalized, in two neighbouring rows, clear of
+                   taps, halos, soft blockages and the core's outer 2 um, with no M1 pin
+                   under an M5 supply strap; never resized, swapped, buffered or moved
+Connections        every input to the group's own TIELO or TIEHI, every output open; the
+                   flop's clock, data and enables low
+Names              ``spare_<column>_<row>_<cell>`` by tile, a letter after the row for the
+                   four extra groups; no entry in the sign-off tables
+Scan               left out of the stitch and the scan checks while tied; a used spare
+                   flop joins the nearest chain of its shift group that is not the group's
+                   longest
+Reach              every logic cell within about 11 um of a group (12 um in the spare-cell
+                   check); a fix costs about 45 ps at SS
+=================  =====================================================================
+
+The groups take about 160 um2. To keep utilization within 53% plus or minus one point,
+the routed ECO stage no longer pads endpoints that already meet hold, which on release
+2.0's layout had added 1,153 delay cells with no hold miss left. The integration notes
+give the procedure for a metal-only change and the paths that such a change cannot
+reach.
