@@ -38,6 +38,7 @@ pd-09       2026-12-21  final and views     +17.4     0         +3.1          0 
 pd-09b      2026-12-21  clock tree          -         -         -             -         -      macro clock trim: stopped
 pd-09r      2026-12-21  final and views     +9.9      0         +2.4          0         0      14,715 (53.91%): not taken
 signoff-11  2026-12-21  sign-off (whole)    +25.0     0         +3.2          0         0      pd-09: PASS at both (+101.0 at 909)
+signoff-12  2026-12-21  release 2.1         +25.0     0         +3.2          0         0      pd-09 clean, --release: PASS at both
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -47,7 +48,8 @@ threshold swaps in a scratch session. pd-06 and pd-07 are the layouts of release
 833 ps, and share one record (``pd-06.rst``); pd-07 is the layout that ``make`` builds, signed off at
 both grades by signoff-09 and released by signoff-10 (release 2.0). pd-08, pd-09 and the trials
 pd-09b and pd-09r of release 2.1 share one record (``pd-09.rst``); pd-09, with spare cells, is the
-layout that ``make`` builds, signed off at both grades by signoff-11. pd-04 and pd-05 share one
+layout that ``make`` builds, signed off at both grades by signoff-11 and released by signoff-12
+(release 2.1). pd-04 and pd-05 share one
 record (``pd-05.rst``). Slack in the pd and trial rows is the layout tool's own figure after the ECO
 (trial-03: before the swaps), at 833 ps from pd-06 on, and in the signoff rows the sign-off
 command's, at 833 ps with the 909 ps figure where the row has both. ``signoff.csv`` holds the main

@@ -27,8 +27,15 @@ SIGNOFF PASS at 1.1 GHz (`signoff/knysna_bin.toml`, the locked limits) and at 1.
 (`signoff/knysna_bin_1200.toml`, the grade's limits), 29 checks passed in each; all four
 power variants, every project check (the spare-cell check among them) and the shift group
 check pass beside them (`runs/signoff-11.rst`). The layout is recorded in `runs/pd-09.rst`.
-Release 2.1 is released from the commit that carries this section (tag v2.1), and its release
-run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, is recorded after it.
+
+Release 2.1 is commit df15018 (tag v2.1). One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it, with an empty build folder and HOME (run signoff-12,
+`runs/signoff-12.rst`, 93.5 minutes), rebuilt the same layout (final DEF bd0feb83) and gave
+SIGNOFF PASS with `--release` at both grades: 29 checks passed in each, the record among them
+(22 of 22 figures against `runs/signoff.csv`); all four power variants, every project check and
+the shift group check passed, and the hand-off set of 18 files, the spare list among them, was
+built in `build/handoff/` with its manifest. Releases 1.0, 1.1 and 2.0 stay buildable from
+their commits (below).
 
 ### What changed from release 2.0, and why
 
