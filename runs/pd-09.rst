@@ -82,8 +82,8 @@ spares in it (they drive nothing). The first design of the stage failed in three
   gclk reset synchronizer by 33 um away from their groups, so the groups are now placed after
   global placement, and legalization moves the few cells under them.
 
-Register-file clock lead
-========================
+Register-file clock advance
+===========================
 
 The tree of pd-09 put the twelve register files between +6.7 and +18.5 ps ahead of the flops'
 mean at the tree stage (pd-07: -12.6 to +39.1 ps). The clock tree check reads 13 ps on the final
@@ -94,7 +94,7 @@ up its branch; it was not changed to pull early ones back, for these reasons:
 - A macro clocked later needs delay on its own branch. A trial on pd-09's tree put a BUFx4f at
   ``u_bank[0]``'s clock pins: where the buffer lands before legalization it added 67 ps, far
   beyond the 5 to 10 ps wanted (pd-09b below).
-- Every ps of lead given up is taken from the register files' 50 ps input hold, which costs
+- Every ps of advance given up is taken from the register files' 50 ps input hold, which costs
   hold cells at about 140 inputs a macro, and from the read paths, whose 1.2 GHz what-if is the
   thinnest figure of the layout (+13.4 ps).
 
@@ -189,7 +189,7 @@ Slack in ps. The margins that shrank, by their paths:
 - Port-register skew, 9.4 to 11.8 ps (limits 45.5 and 41.7): ``u_tri_intake.skid[78]``, 11.8 ps
   after the mean of the port registers.
 - 833 ps register-file read what-if, +18.4 to +13.4 ps: ``u_bank[6]`` into ``u_mbist.fail[6]``.
-  pd-07's worst macro led the flops by 38 ps; pd-09's macros lead by 6.7 to 18.5 ps, so reads
+  pd-07's worst macro was clocked 38 ps ahead of the flops; pd-09's macros 6.7 to 18.5 ps, so reads
   lose what writes gain (+24.2 to +59.0 ps).
 - Power rose by 0.35 mW in function and 0.15 mW in shift, which the runs do not split between
   the spares' leakage and the changed repairs; the drop in shift on VSS rose from 0.19% to

@@ -76,11 +76,11 @@ stays open is listed in the run records:
 
 - The register files stand 13 ps ahead of the flops' mean (release 1.1: 8 ps, release 2.0:
   16 ps). Pulling early macros back needs delay on their own branch, which one clock buffer
-  overshoots by far, and the lead protects the macros' 50 ps input hold and the 1.2 GHz read
+  overshoots by far, and the early clock protects the macros' 50 ps input hold and the 1.2 GHz read
   margin (`runs/pd-09.rst`).
 - Margins that shrank: hold inside the block is +3.2 ps at FF (release 2.0: +8.5 ps), on a
   chain link inside bank 2, since the ECO no longer pads; the 1.2 GHz register-file read
-  what-if is +13.4 ps (+18.4 ps), since the macros lead less. Utilization is 53.98%, 0.02
+  what-if is +13.4 ps (+18.4 ps), since the macros are clocked less early. Utilization is 53.98%, 0.02
   points under the top of its band.
 - Six mutants survive the bench (`tests/README.rst`), two of them in the shift-phase logic
   and a clock gate, which the project's shift group check catches; DRC ran on 60 of the
