@@ -1,4 +1,4 @@
-include = ["signoff/knysna_bin.limits.toml", "signoff/knysna_bin.common.toml"]
+include = ["signoff/knysna_bin.limits.toml", "signoff/knysna_bin.common.toml", "signoff/knysna_bin.faults.toml"]
 design = "design.json"
 # The timing audit reads every port in each mode of the routed design and ran for over 50 minutes in
 # the first two whole runs, so every time-out is stretched.
