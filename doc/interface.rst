@@ -88,7 +88,7 @@ or a transfer cut by a gclk domain reset.
 Index    Name            Reset  Access
 =======  ==============  =====  ==============================================
 0x00     CONTROL         0      W: bit 0 START_PASS, bit 1 START_BIST; reads 0
-0x01     STATUS          0      R, and W1C on bits 6:1
+0x01     STATUS          0      R, and W1C on bits 7:1
 0x02     TARGET_WIDTH    0      RW, bits 12:0, pixels
 0x03     TARGET_HEIGHT   0      RW, bits 12:0, pixels
 0x04     LIST_BASE       0      RW, bits 31:4; bits 3:0 read 0
@@ -98,16 +98,19 @@ Index    Name            Reset  Access
 =======  ==============  =====  ==============================================
 
 STATUS bits: 0 BUSY, 1 PASS_DONE, 2 BIST_DONE, 3 ERR_START, 4 ERR_SETUP,
-5 ERR_CREDIT, 6 OVERFLOW (a batch was dropped), 19:8 BIST_FAIL (bits 8 to 15 batch
-macros 0 to 7, bits 16 to 19 replay macros 0 to 3), others 0.
+5 ERR_CREDIT, 6 OVERFLOW (a batch was dropped), 7 SATURATED (a bin's counts
+saturated), 19:8 BIST_FAIL (bits 8 to 15 batch macros 0 to 7, bits 16 to 19 replay
+macros 0 to 3), others 0. SATURATED exists from release 2.2 on, and earlier releases
+read bit 7 as 0.
 
 - A write with START_PASS or START_BIST while BUSY, or with both bits set, starts
   nothing, sets ERR_START and ends with ``cfg_err``. BUSY covers a pass and BIST.
 - A write to TARGET_WIDTH, TARGET_HEIGHT, LIST_BASE, LIST_STRIDE or DESC_BASE while
   BUSY changes nothing, sets ERR_SETUP and ends with ``cfg_err``. The registers
   therefore hold still through a pass, drain included.
-- START_PASS clears PASS_DONE, OVERFLOW and DROP_COUNT; PASS_DONE rises with the
-  last descriptor's write. START_BIST clears BIST_DONE and BIST_FAIL.
+- START_PASS clears PASS_DONE, OVERFLOW, SATURATED and DROP_COUNT; PASS_DONE rises
+  with the last descriptor's write. A refused START_PASS clears nothing. START_BIST
+  clears BIST_DONE and BIST_FAIL.
 - Other indices, and a write to DROP_COUNT: a write
   is ignored, a read returns 0, and both end with ``cfg_err``. A write to CONTROL
   with both start bits 0 does nothing and ends normally. Writes return
@@ -117,6 +120,13 @@ macros 0 to 7, bits 16 to 19 replay macros 0 to 3), others 0.
 - A pass with a target of zero width or height writes no descriptors and ends after
   its drain. A pass carries at most 65,536 primitives; beyond that the bin counts
   saturate and the records of a saturated bin are not defined.
+- SATURATED is set on the gclk edge after a record-and-replay update of a bin that
+  already holds 32,767 batches (its 32,768th batch). This is the first update that
+  saturates either count, because a batch carries at most four primitives and every
+  pass starts from cleared counts. A bin that ends the pass with exactly 32,767
+  batches leaves it clear, and a pass within the 65,536-primitive limit never sets
+  it. The batch that sets it lies beyond the largest region and is dropped, so
+  OVERFLOW is set as well. The descriptor format is unchanged.
 
 Resets
 ======

@@ -181,7 +181,9 @@ flush_writer
   or as the write-back on the read's own edge, takes the whole updated word from the
   bypass, the youngest match first, and its macro read is not used. The two bins of
   one word are then safe at every distance that a credit gap can make. Both counts
-  saturate, so a pass beyond 65,536 primitives cannot wrap a bin's list. A dropped batch returns its credit in the
+  saturate, so a pass beyond 65,536 primitives cannot wrap a bin's list. An update
+  that finds the bin's batch count already at 32,767 sends a one-cycle ``saturate``
+  pulse to ``config_regs`` (release 2.2). A dropped batch returns its credit in the
   cycle that drops it. Credits: a counter that starts at zero after reset, holds 32
   at most, sets a sticky error on a credit beyond that and drops it.
   ``l2_link_up`` rises one cycle after the gclk domain leaves reset.
@@ -199,7 +201,12 @@ pass_sequencer
 cfg_port, config_regs
   Four-phase request and acknowledge on cfg_clk, crossed to gclk by two-flop
   synchronizers; address, write flag and data are held stable from the request
-  until the acknowledge. The registers are in the interface description.
+  until the acknowledge. The registers are in the interface description. Each
+  STATUS flag is set by its event and cleared by a W1C write of its bit. PASS_DONE,
+  OVERFLOW and SATURATED are also cleared by an accepted START_PASS, and BIST_DONE
+  by an accepted START_BIST. An event in the same cycle as a clear leaves the flag
+  set. SATURATED (bit 7, release 2.2) holds the ``saturate`` pulse behind its own
+  clock gate in shift group 3.
 
 mbist
   March test through both ports of all twelve macros at once, started from the
@@ -602,3 +609,37 @@ the routed ECO stage no longer pads endpoints that already meet hold, which on r
 2.0's layout had added 1,153 delay cells with no hold miss left. The integration notes
 give the procedure for a metal-only change and the paths that such a change cannot
 reach.
+
+Release 2.2
+===========
+
+Both counts of a descriptor saturate, and a saturated count cannot be told from an
+exact one. Release 2.2 adds STATUS bit 7 SATURATED, so that software sees that a pass
+had a saturated bin. A pass within the 65,536-primitive limit never saturates either
+count, so the flag means that the setup unit ran past the limit. The flag is set by
+the update of a bin that already holds 32,767 batches. The batch count alone serves,
+because a batch carries at most four primitives and every pass starts from cleared
+counts, so the primitive count cannot pass 131,071 before the batch count is full.
+The descriptor format is unchanged, and the records of a saturated bin stay
+undefined. The interface description gives the rules.
+
+The change is metal-only, made on release 2.1's routed layout (pd-09) from its spare
+cells. Every cell keeps its place, size and flavour, the fill stays, and only routing
+metal and vias change. The flag register is a spare scan flop in the flush writer's
+region behind a spare clock gate, whose enable is the set and clear terms or reset,
+and not ``scan_en``, as ``clock_gate`` builds it. The set term is taken from the flush
+writer's nets, and the clear terms and the STATUS read path come from the
+configuration registers as flop-to-flop paths across the die. The integration notes
+(Metal-only changes) give the procedure.
+
+The RTL change is kept as patches in ``eco/``, one for each concern:
+
+- ``flush_writer``: the ``saturate`` output;
+- ``config_regs``: the ``saturated`` flag, its clock gate and STATUS bit 7;
+- ``knysna_bin``: the connection between the two;
+- the testbench: the runs that cover the flag.
+
+``make eco-src`` applies them to a copy of the sources in ``build/eco/src``, and the
+change's synthesis and equivalence use that copy. ``rtl/``, ``tb/``, the constraints
+and the flow scripts stay as release 2.1 has them, so that ``make`` still builds
+release 2.1's layout, which is the database that the change starts from.

@@ -8,6 +8,8 @@ BANKS = 8
 BINS_PER_BANK = 72
 RECORD_LIMIT_LOG2 = 14
 DROP_COUNT_MAX = 0xFFFF
+BATCH_COUNT_MAX = 0x7FFF
+PRIM_COUNT_MAX = 0x1FFFF
 ADDRESS_MASK = (1 << 28) - 1
 
 # REGISTER INDICES
@@ -28,6 +30,7 @@ ERR_START = 1 << 3
 ERR_SETUP = 1 << 4
 ERR_CREDIT = 1 << 5
 OVERFLOW = 1 << 6
+SATURATED = 1 << 7
 
 # TRIANGLE WORD
 EDGE_BITS = 42
@@ -259,15 +262,19 @@ def run_pass(setup, triangles):
             address = (list_base + (bin_id << stride) + index) & ADDRESS_MASK
             result.records.append((address, record_data(bin_id, prims[4 * index:4 * index + 4])))
 
+    # Both counts saturate. The update that finds a bin at the largest batch count sets SATURATED.
+    saturated = False
     for fy in range(th):
         for fx in range(tw):
             bin_id = bin_number(fx, fy)
             prims = len(result.appends.get(bin_id, []))
             batches = (prims + 3) // 4
+            saturated |= batches > BATCH_COUNT_MAX
             address = (desc_base + bin_id) & ADDRESS_MASK
             result.descriptors.append(
-                (address, descriptor_data(bin_id, batches, prims, batches > 1 << stride)))
+                (address, descriptor_data(bin_id, min(batches, BATCH_COUNT_MAX),
+                                          min(prims, PRIM_COUNT_MAX), batches > 1 << stride)))
 
     result.drop_count = min(result.dropped, DROP_COUNT_MAX)
-    result.status = PASS_DONE | (OVERFLOW if result.dropped else 0)
+    result.status = PASS_DONE | (OVERFLOW if result.dropped else 0) | (SATURATED if saturated else 0)
     return result
