@@ -48,3 +48,32 @@ proc is_tap {master} {
 proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight]}
 }
+
+# Spares that a metal-only change uses, one name a line in the file that USED_SPARES names. Returns a
+# dict of name and 1, empty when USED_SPARES is unset or empty.
+proc read_used_spares {} {
+  set path [env_or USED_SPARES ""]
+  set used {}
+  if {$path eq ""} {
+    return $used
+  }
+  if {![file readable $path]} {
+    error "list of used spares $path not found"
+  }
+  set handle [open $path]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[llength [split $line]] != 1} {
+      close $handle
+      error "$path:$number: expected one instance name: $line"
+    }
+    dict set used [string map {\\ {}} $line] 1
+  }
+  close $handle
+  return $used
+}

@@ -61,7 +61,8 @@ run_check floorplan {
 
   # OUTLINE AND UTILIZATION
   # The specification's outline is 1.4:1 at 53% utilization of the routed
-  # design; a placed design must stay under that share.
+  # design; a placed design must stay under that share. Fill and decaps
+  # are left out, so that a final layout is held to the routed figure.
   set aspect [expr {double([$die dx]) / [$die dy]}]
   if {abs($aspect - 1.4) > 0.01} {
     fail [format "die is %.3f:1, not 1.4:1" $aspect]
@@ -72,13 +73,29 @@ run_check floorplan {
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_filler $master]} {
+      continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
       lappend macros $inst
     }
   }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
   set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-  if {$utilization > 53.0} {
+  if {$routed} {
+    if {abs($utilization - 53.0) > 1.0} {
+      fail [format "utilization %.1f%% of the routed core, not 53%% within 1" $utilization]
+    } else {
+      pass [format "utilization %.1f%% of the routed core, 53%% within 1" $utilization]
+    }
+  } elseif {$utilization > 53.0} {
     fail [format "utilization %.1f%% over 53%%" $utilization]
   } else {
     pass [format "utilization %.1f%% of the core, at most 53%%" $utilization]
@@ -323,17 +340,68 @@ run_check floorplan {
   # Repairs may have put repeaters into any scan net, so connections are
   # compared at the nets that the repeaters start from.
   source $root_dir/flow/scan.tcl
+
+  # A metal-only change may pass a scan link through a spare gate for delay, with the gate's other input
+  # on a tie cell. Returns the gate's inversion and its signal input's net, or "" for any other cell.
+  proc tied_gate {inst} {
+    if {![regexp {^(XOR2|XNOR2|NAND2|NOR2|AND2|OR2)x} [[$inst getMaster] getName] -> kind]} {
+      return ""
+    }
+    set signals {}
+    set ties {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return ""
+      }
+      set driver [driver_iterm $net]
+      if {$driver ne "" && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName] -> level]} {
+        lappend ties [expr {$level eq "HI"}]
+      } else {
+        lappend signals $net
+      }
+    }
+    if {[llength $signals] != 1 || [llength $ties] != 1} {
+      return ""
+    }
+    set high [lindex $ties 0]
+    switch $kind {
+      XOR2 {set inversion $high}
+      XNOR2 {set inversion [expr {!$high}]}
+      NAND2 - AND2 {set inversion [expr {$kind eq "NAND2"}]}
+      NOR2 - OR2 {set inversion [expr {$kind eq "NOR2"}]}
+    }
+    # A controlling value on the tie makes a constant, not a repeater.
+    if {($kind in {NAND2 AND2} && !$high) || ($kind in {NOR2 OR2} && $high)} {
+      return ""
+    }
+    return [list $inversion [lindex $signals 0]]
+  }
+
   proc upstream {net} {
     set inversions 0
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
       set driver [driver_iterm $net]
-      if {$driver eq "" || ![is_repeater [[$driver getInst] getMaster]]} {
+      if {$driver eq ""} {
         break
       }
-      if {[regexp {INV} [[[$driver getInst] getMaster] getName]]} {
-        incr inversions
+      set inst [$driver getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        if {[regexp {INV} [[$inst getMaster] getName]]} {
+          incr inversions
+        }
+        set net [input_net $inst]
+        continue
       }
-      set net [input_net [$driver getInst]]
+      set tied [tied_gate $inst]
+      if {$tied eq ""} {
+        break
+      }
+      incr inversions [lindex $tied 0]
+      set net [lindex $tied 1]
     }
     return [list $net [expr {$inversions % 2}]]
   }
@@ -364,11 +432,21 @@ run_check floorplan {
   }
   close $handle
 
+  # Spare flops are tied and stay out of the chains, but for those on a change's list of used spares.
+  set used_spares [read_used_spares]
   set scan_flops {}
   foreach inst [$block getInsts] {
-    # Spare flops are tied and stay out of the chains until a change uses them.
-    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-      dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![string match spare_* $name] || [dict exists $used_spares $name]} {
+      dict set scan_flops $name $inst
+    }
+  }
+  foreach name [dict keys $used_spares] {
+    if {[$block findInst $name] eq "NULL"} {
+      fail "used spare $name is not in the layout"
     }
   }
   set flop_count [dict size $scan_flops]
@@ -391,35 +469,59 @@ run_check floorplan {
       fail "chain $chain has no scan ports"
       continue
     }
-    set previous [lindex [upstream [$scan_in getNet]] 0]
+    # A chain is walked only when every flop that it lists is a scan flop, and the walk stops at the
+    # first break. Every listed flop counts in its group either way.
     set expected_position 0
     set broken 0
     foreach member $members {
       lassign $member group position name
-      if {![dict exists $scan_flops $name]} {
-        fail "chain $chain: $name is not a scan flop of the layout"
-        set broken 1
-        break
-      }
-      set inst [dict get $scan_flops $name]
       if {$group != $chain / 4 || $position != $expected_position} {
         fail "chain $chain: $name listed as group $group position $position"
       }
+      incr expected_position
+      if {![dict exists $scan_flops $name]} {
+        set note [expr {[string match spare_* $name] ? " (a spare not on the list of used spares)" : ""}]
+        fail "chain $chain: $name is not a scan flop of the layout$note"
+        set broken 1
+        continue
+      }
+      set inst [dict get $scan_flops $name]
       dict incr uses $name
       incr group_count($group)
       lassign [inst_centre $inst] x y
       lappend group_items($group) [list $x $y]
-      if {[upstream [[$inst findITerm SI] getNet]] ne [list $previous 0]} {
-        fail "chain $chain breaks before $name"
+    }
+    if {$broken} {
+      continue
+    }
+    set previous [lindex [upstream [$scan_in getNet]] 0]
+    foreach member $members {
+      lassign $member group position name
+      set inst [dict get $scan_flops $name]
+      set scan_source [upstream [[$inst findITerm SI] getNet]]
+      if {$scan_source ne [list $previous 0]} {
+        set scan_net [lindex $scan_source 0]
+        set driver [expr {$scan_net eq "NULL" ? "" : [driver_iterm $scan_net]}]
+        set source [expr {$driver eq "" ? "no cell" \
+          : [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]}]
+        fail "chain $chain breaks before $name, whose scan input comes from $source"
         set broken 1
         break
       }
+      # The enable nets are found from the design's own gates, so a used spare gate on any other net
+      # belongs to no group.
       set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
       if {$gate eq ""} {
         fail "chain $chain: $name is on an ungated clock"
-      } elseif {[lindex [upstream [[$gate findITerm SE] getNet]] 1] \
-                || [dict get $group_of_enable [repeater_root [[$gate findITerm SE] getNet]]] != $group} {
-        fail "chain $chain: $name shifts with [[[$gate findITerm SE] getNet] getName], not group $group"
+      } else {
+        set enable [[$gate findITerm SE] getNet]
+        if {$enable eq "NULL"} {
+          fail "chain $chain: $name is clocked by [$gate getName], whose test enable is open"
+        } elseif {![dict exists $group_of_enable [repeater_root $enable]]} {
+          fail "chain $chain: $name is clocked by [$gate getName], whose test enable [$enable getName] is no shift enable"
+        } elseif {[lindex [upstream $enable] 1] || [dict get $group_of_enable [repeater_root $enable]] != $group} {
+          fail "chain $chain: $name shifts with [$enable getName], not group $group"
+        }
       }
       set source [driver_iterm [[$inst findITerm D] getNet]]
       if {$source ne "" && [is_flop [[$source getInst] getMaster]]} {
@@ -429,7 +531,6 @@ run_check floorplan {
         }
       }
       set previous [[$inst findITerm QN] getNet]
-      incr expected_position
     }
     if {$broken} {
       continue
@@ -452,8 +553,11 @@ run_check floorplan {
       fail "scan_out\[$chain\] is not the chain's last output gated by test_mode"
     }
   }
+  # Used spare flops are named first.
   set unchained 0
-  foreach name [dict keys $scan_flops] {
+  foreach name [lsort -command {apply {{a b} {
+    expr {[string match spare_* $b] - [string match spare_* $a]}
+  }}} [dict keys $scan_flops]] {
     set count [expr {[dict exists $uses $name] ? [dict get $uses $name] : 0}]
     if {$count != 1} {
       if {$unchained < 5} {

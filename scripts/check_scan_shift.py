@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import random
 import re
 import sys
@@ -20,7 +21,13 @@ parser.add_argument("--netlist", default=str(ROOT / "build" / "pd" / "8_final.v"
 parser.add_argument("--chains", default=str(ROOT / "build" / "pd" / "scan_chains.txt"))
 parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "scan_shift"))
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--used-spares", default=os.environ.get("USED_SPARES", ""),
+                    help="spares that a metal-only change uses, one name a line; USED_SPARES by default")
 args = parser.parse_args()
+
+
+class Miss(Exception):
+    pass
 
 
 def verilog_name(name):
@@ -52,12 +59,30 @@ def read_chains(path):
     return ordered, groups
 
 
-def read_clock_nets(text):
-    """Each scan flop of the netlist with the net on its clock pin. Spare flops are tied and in no chain."""
+def read_used_spares(path):
+    if not path:
+        return set()
+    if not Path(path).exists():
+        raise CannotRun(f"list of used spares {path} not found")
+    used = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if len(line.split()) != 1:
+            raise CannotRun(f"{path}:{number}: expected one instance name")
+        used.add(line.replace("\\", ""))
+    return used
+
+
+def read_clock_nets(text, used_spares):
+    """Each scan flop of the netlist with the net on its clock pin. Spare flops are tied and in no chain,
+    unless a change uses them."""
     flops = {}
     pattern = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
     for master, instance, pins in pattern.findall(text):
-        if instance.lstrip("\\").startswith(SPARE_PREFIX):
+        name = instance.lstrip("\\")
+        if name.startswith(SPARE_PREFIX) and name not in used_spares:
             continue
         clock = re.search(r"\.CLK\(\s*(\\\S+\s|[^\s()]+)\s*\)", pins)
         if clock is None:
@@ -135,17 +160,25 @@ try:
     if not chains:
         raise CannotRun(f"{args.chains} lists no chain")
     netlist_text = netlist.read_text()
-    flops = read_clock_nets(netlist_text)
+    used_spares = read_used_spares(args.used_spares)
+    flops = read_clock_nets(netlist_text, used_spares)
+    used_flops = sorted(flop for flop in flops if flop.startswith(SPARE_PREFIX))
+
+    # A chain file that disagrees with the netlist is a miss of the layout, not a reason that the check
+    # cannot run.
     listed = [flop for members in chains.values() for flop in members]
     missing = [flop for flop in listed if flop not in flops]
     if missing:
-        raise CannotRun(f"{len(missing)} listed flops are no scan flops of the netlist, such as {missing[0]}")
+        spare_note = " (a spare flop not on the list of used spares)" if missing[0].startswith(SPARE_PREFIX) else ""
+        raise Miss(f"{len(missing)} listed flops are no scan flops of the netlist, such as {missing[0]}{spare_note}")
     doubled = [flop for flop, count in Counter(listed).items() if count > 1]
     if doubled:
-        raise CannotRun(f"{len(doubled)} flops lie in two chains, such as {doubled[0]}")
-    unchained = sorted(set(flops) - set(listed))
+        raise Miss(f"{len(doubled)} flops lie in two chains, such as {doubled[0]}")
+    unchained = sorted(set(flops) - set(listed), key=lambda flop: (not flop.startswith(SPARE_PREFIX), flop))
     if unchained:
-        raise CannotRun(f"{len(unchained)} scan flops of the netlist are in no chain, such as {unchained[0]}")
+        spare_note = " (a used spare flop)" if unchained[0].startswith(SPARE_PREFIX) else ""
+        raise Miss(f"{len(unchained)} scan flops of the netlist are in no chain of {args.chains}, such as "
+                   f"{unchained[0]}{spare_note}")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -324,6 +357,9 @@ try:
 except CannotRun as error:
     print(f"FAIL scan_shift: cannot run: {error}")
     sys.exit(2)
+except Miss as error:
+    print(f"FAIL scan_shift: {error}")
+    sys.exit(1)
 
 passed = all(result[0] for result in results)
 worst = max(result[1] for result in results)
@@ -331,8 +367,9 @@ fewest = min(result[2] for result in results)
 whole = sum(1 for result in results if not result[3])
 fewest_whole = len(chains) - max(len(result[3]) for result in results)
 share = 100.0 * worst / len(listed)
+used_note = f", {len(used_flops)} of them used spares" if used_flops else ""
 print(f"{'PASS' if passed else 'FAIL'} scan_shift: {sum(result[0] for result in results)} of {len(results)} start states of "
-      f"{label} pass; tclk edges clock {fewest} to {worst} of {len(listed)} scan flops ({share:.1f}% at most, "
+      f"{label} pass; tclk edges clock {fewest} to {worst} of {len(listed)} scan flops{used_note} ({share:.1f}% at most, "
       f"limit {EDGE_LIMIT:.0f}%, and none may clock 0); at least {fewest_whole} of {len(chains)} chains shift end to end on their group's edges, all of them "
       f"from {whole} of {len(results)} start states")
 sys.exit(0 if passed else 1)

@@ -2,8 +2,10 @@ source [file join [file dirname [file normalize [info script]]] check_common.tcl
 
 # Spare cells of the layout against the list that the floorplan stage wrote. A spare passes when it stands
 # where the list puts it, as the same cell, fixed, and is either tied to its own group's tie cells with
-# its outputs open, or named in the list of used spares. The report gives the groups and cells by type and
-# by unit region, the largest distance from a logic cell to the nearest group, and the spare area.
+# its outputs open, or named in the list of used spares (USED_SPARES) with every input on a logic net or
+# on its own group's tie cells. The report gives the groups and cells by type and by unit region, the
+# used spares and their nets, the largest distance from a logic cell to the nearest group, and the spare
+# area.
 # The plan asks for about 11 um, the half diagonal of a tile; a group stands up to a micron off its
 # tile's centre and 2 um inside the core's edge.
 set reach_limit 12.0
@@ -47,16 +49,7 @@ run_check spares {
   if {![file exists $list_file]} {
     error "spare list $list_file not found"
   }
-  set used {}
-  set used_file [env_or SPARE_USED ""]
-  if {$used_file ne ""} {
-    if {![file exists $used_file]} {
-      error "list of used spares $used_file not found"
-    }
-    foreach row [read_csv $used_file] {
-      dict set used [dict get $row name] 1
-    }
-  }
+  set used [read_used_spares]
   set report_file [file normalize [env_or CHECK_REPORT [env_or CHECK_WORK_DIR [file dirname $db_file]]/spares.rpt]]
 
   # LISTED SPARES
@@ -100,10 +93,91 @@ run_check spares {
     }
   }
 
+  # USED SPARES
+  # Every input of a used spare is on a logic net, driven by a port or by a cell that is not an unused
+  # spare, or on its own group's tie cell. Its outputs are reported, and may share a net with no other
+  # driver.
+  set used_lines {}
+  foreach name [lsort [dict keys $used]] {
+    if {![dict exists $listed $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set group [dict get $listed $name]
+    lappend used_lines "$name ([[$inst getMaster] getName])"
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin "$name/[$mterm getName]"
+      set net [$iterm getNet]
+      set input [expr {[$mterm getIoType] eq "INPUT"}]
+      if {$net eq "NULL"} {
+        if {$input} {
+          lappend faults "$pin is open"
+        }
+        lappend used_lines [format "  %-6s %-6s open" [$mterm getName] [expr {$input ? "in" : "out"}]]
+        continue
+      }
+      set drivers {}
+      set driver_cells {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && $other ne $iterm} {
+          lappend drivers "[[$other getInst] getName]/[[$other getMTerm] getName]"
+          lappend driver_cells [[$other getInst] getName]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+          lappend drivers "port [$bterm getName]"
+          lappend driver_cells ""
+        }
+      }
+      if {!$input} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$drivers ne {}} {
+          lappend faults "$pin shares net [$net getName] with [lindex $drivers 0]"
+        }
+        lappend used_lines [format "  %-6s out    net %s, %d loads" [$mterm getName] [$net getName] $loads]
+        continue
+      }
+      if {$drivers eq {}} {
+        lappend faults "$pin is open (net [$net getName] has no driver)"
+        lappend used_lines [format "  %-6s in     net %s, no driver" [$mterm getName] [$net getName]]
+        continue
+      }
+      set driver [lindex $drivers 0]
+      set driver_name [lindex $driver_cells 0]
+      set kind logic
+      if {$driver_name eq ""} {
+        set kind port
+      } elseif {[dict exists $listed $driver_name]} {
+        if {[regexp {_(tielo|tiehi)$} $driver_name]} {
+          if {[dict get $listed $driver_name] eq $group} {
+            set kind "own tie"
+          } else {
+            lappend faults "$pin is on another group's tie cell $driver_name"
+            set kind "other group's tie"
+          }
+        } elseif {[dict exists $used $driver_name]} {
+          set kind "used spare"
+        } else {
+          lappend faults "$pin is on the output of unused spare $driver_name"
+          set kind "unused spare"
+        }
+      }
+      lappend used_lines [format "  %-6s in     net %s, driven by %s (%s)" [$mterm getName] [$net getName] $driver $kind]
+    }
+  }
+
   # CONNECTIONS
   # A tied spare's inputs go to a net that its group's tie cell drives and that holds only that group's
-  # cells. Its outputs are open, or drive only such a tie net (the tie cells). Used spares are left to
-  # the change's own checks.
+  # cells. Its outputs are open, or drive only such a tie net (the tie cells). A used spare of the same
+  # group may share the tie net with its inputs.
   set tied 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -137,12 +211,16 @@ run_check spares {
       set driver ""
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
-        if {[dict exists $listed $other_name] && [dict get $listed $other_name] eq $group
-            && ![dict exists $used $other_name]} {
-          if {[$other isOutputSignal]} {
-            set driver $other_name
+        if {[dict exists $listed $other_name] && [dict get $listed $other_name] eq $group} {
+          if {![dict exists $used $other_name]} {
+            if {[$other isOutputSignal]} {
+              set driver $other_name
+            }
+            continue
           }
-          continue
+          if {[$other isInputSignal]} {
+            continue
+          }
         }
         lappend others "$other_name/[[$other getMTerm] getName]"
       }
@@ -301,6 +379,11 @@ run_check spares {
   puts $out "Spare cells of $db_file"
   puts $out "List: $list_file ([dict size $listed] cells), used spares: [dict size $used]"
   puts $out [format "Groups %d, cells %d, area %.1f um2, tied %d" [dict size $groups] [dict size $listed] $area $tied]
+  puts $out ""
+  puts $out "Used spares: [dict size $used]"
+  foreach line $used_lines {
+    puts $out "  $line"
+  }
   puts $out ""
   puts $out "Cells by type"
   foreach type [lsort [dict keys $cells_by_type]] {
