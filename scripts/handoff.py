@@ -56,6 +56,9 @@ parser.add_argument("--design", default="knysna_bin")
 parser.add_argument("--layout", default="build/pd", help="the layout folder with 8_final and the views")
 parser.add_argument("--reports", default="build/signoff", help="the folder of the sign-off power runs")
 parser.add_argument("--out", default="build/handoff")
+parser.add_argument("--variant", default="",
+                    help="the suffix of a change's sign-off configurations, such as _eco for knysna_bin_eco.toml")
+parser.add_argument("--used-spares", default="", help="a change's list of used spares, one name a line")
 args = parser.parse_args()
 
 design = args.design
@@ -132,7 +135,8 @@ def input_budget(config, mode, port):
     return None
 
 
-grades = {grade: (suffix, read_config(ROOT / "signoff" / f"{design}{suffix}.toml"))
+# A change's configurations carry its suffix after the grade's, and so do its power runs.
+grades = {grade: (suffix + args.variant, read_config(ROOT / "signoff" / f"{design}{suffix}{args.variant}.toml"))
           for grade, suffix in GRADES.items()}
 
 
@@ -151,6 +155,7 @@ entries = [
      "them to the places that flow/spares.tcl gave them", "final", BOTH),
 ]
 for grade, (suffix, config) in grades.items():
+    suffix = GRADES[grade]
     for mode in MODES:
         entries.append((f"{design}{suffix}.{mode}.sdc", f"8_final{suffix}.{mode}.sdc",
                         f"write_sdc in flow/sdc.tcl, from {mode_sdc(config, mode)}", "final", grade))
@@ -164,6 +169,27 @@ for mode in MODES:
             made_by += ", with the hold check of the functional inputs cut"
         entries.append((f"{design}_{mode}_{tag}.lib", f"{design}_{mode}_{tag}.lib", made_by, f"views_{mode}", BOTH))
 
+# SPARES USED BY A CHANGE
+# The spare list gains a column that marks the spares that a change has wired.
+def mark_used(path, made_by):
+    used_path = Path(args.used_spares)
+    if not used_path.exists():
+        fail(f"{shown(used_path)} is missing")
+        return made_by
+    used = {line.strip() for line in used_path.read_text().splitlines()
+            if line.strip() and not line.startswith("#")}
+    rows = list(csv.reader(path.read_text().splitlines()))
+    names = {row[0] for row in rows[1:]}
+    for name in sorted(used - names):
+        fail(f"{name} is on {shown(used_path)} but not on the spare list")
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(rows[0] + ["used"])
+        for row in rows[1:]:
+            writer.writerow(row + ["yes" if row[0] in used else "no"])
+    return made_by + f"; the used column marks the {len(used)} spares on {shown(used_path)}"
+
+
 # A failed run leaves no older hand-off folder behind that could be taken for this one.
 staging = out.with_name(out.name + ".partial")
 shutil.rmtree(out, ignore_errors=True)
@@ -176,6 +202,8 @@ for name, source, made_by, stage, grade in entries:
         fail(f"{shown(path)} is missing")
         continue
     shutil.copyfile(path, staging / name)
+    if name == f"{design}.spares.csv" and args.used_spares:
+        made_by = mark_used(staging / name, made_by)
     stage_name = "8_final" if stage == "final" else stage.replace("_", " ")
     rows.append([name, grade, made_by, f"{stage_name} (stamp {stamp(stage)})", shown(path)])
 
@@ -253,6 +281,7 @@ def check_grade(path, config, mode):
 
 sdc_summary = []
 for grade, (suffix, config) in grades.items():
+    suffix = GRADES[grade]
     for mode in MODES:
         path = staging / f"{design}{suffix}.{mode}.sdc"
         if path.exists():
@@ -580,7 +609,7 @@ with open(staging / "power.csv", "w", newline="") as handle:
 rows.append(["power.csv", BOTH, "scripts/handoff.py from the sign-off power runs and their limits files, "
              "one row set for each grade", "sign-off power",
              ", ".join(shown(reports / f"power_{mode}{suffix}" / "report.json")
-                       for suffix in GRADES.values() for mode in POWER_MODES)])
+                       for suffix, _ in grades.values() for mode in POWER_MODES)])
 
 
 # MANIFEST
@@ -615,7 +644,7 @@ lines = [
     "",
     "One layout serves both speed grades. " + " ".join(
         f"The {grade} grade (gclk {clock_periods(config, 'func').get('gclk', 0) * 1000:g} ps) is signed off with "
-        f"signoff/{design}{suffix}.toml, and its SDC files are {design}{suffix}.MODE.sdc."
+        f"signoff/{design}{suffix}.toml, and its SDC files are {design}{GRADES[grade]}.MODE.sdc."
         for grade, (suffix, config) in grades.items()),
     "The GDS, LEF, netlist, SPEF and the Liberty views of each mode serve both grades, as the Grade column "
     "says. power.csv holds the figures of both grades, told apart by its grade column.",
