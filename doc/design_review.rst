@@ -374,8 +374,10 @@ one used spare flop keeps each tclk edge at 25.0% of the scan flops.
        logic. A used spare flop is clocked through a spare ICG from the ungated tree of
        its own domain, with its test enable on the shift enable of the group that it
        joins, and the clock tree, crossing, shift timing and scan shift checks run again.
-     - the procedure in the integration notes (Metal-only changes); the sign-off of
-       the next change
+     - the procedure in the integration notes (Metal-only changes); release 2.2's
+       change (eco-02), whose flag is clocked through a spare ICG from a gclk leaf with
+       its test enable on group 3's shift enable, and its checks and whole sign-off at
+       both grades (signoff-13)
    * - M4
      - At 833 ps the layout of release 2.0 has +12.6 ps at SS and 92 placed endpoints
        under 41.7 ps, most in the bank decision loop. An RVT NAND2xp5 takes 27 to 41 ps
@@ -392,4 +394,75 @@ one used spare flop keeps each tclk edge at 25.0% of the scan flops.
      - moderate
      - A used spare flop joins the nearest chain of its shift group that is not the
        group's longest.
-     - the procedure in the integration notes; the floorplan check of the next change
+     - the procedure in the integration notes; the floorplan check of release 2.2's
+       change (group 3's four chains held 1,079 flops each, and chain 15 now 1,080, so
+       every group holds 4,317)
+
+Review of the saturation flag
+=============================
+
+Release 2.2 adds STATUS bit 7 SATURATED as a metal-only change on release 2.1's routed
+layout. The plan's section for it was reviewed against the requirements, the whole plan
+and release 2.1 as landed (RTL, interface, integration notes and the pd-09 record),
+looking for what breaks in operation, at the limits, at mode changes and against the
+budgets. The plan was fixed for each row below, and no target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare clock gate's enable was planned as the set, clear and reset terms
+       alone. In shift those terms carry shifted data, and the W1C term is 1 in about
+       one state of 2,048, so over a 4,320-edge load the flag's gate opens on about 1.6
+       edges of other groups and doubles one bit of its chain. The scan shift check would
+       see X on the enable from the first edge. Equivalence, which holds scan_en at 0,
+       and the sign-off timer, whose shift view is a tool item, would not see it.
+     - high
+     - The enable is (set or clear or reset) and not scan_en, as the clock gate wrapper
+       builds it.
+     - the change's script, whose AO22 takes the inverted scan enable into both terms;
+       the scan shift check on the changed netlist from every start state of the phase
+       count (``make eco-checks``); the shift group check on the patched RTL
+   * - E2
+     - The floorplan and scan check and the scan shift check dropped every ``spare_``
+       flop, used or not. With the used flop in the chain file both fail on a flop that
+       is not a scan flop, and without it both find its chain one flop longer than
+       listed.
+     - medium
+     - The project's checks, which build nothing, take the change's list of used spares
+       and count a used spare flop as a scan flop of its chain.
+     - both checks passing on the changed layout with the list, and failing on it with
+       the flag's flop left out of the chain file (``make check-scan-used-faults``)
+   * - E3
+     - Planted faults with one saturation condition missing, or with the sum compared at
+       131,070, cannot be caught. The primitive count is at most four times the batch
+       count, so a sum of 131,071 or more needs 32,767 batches, when the batch condition
+       already sets the flag.
+     - medium
+     - The set term is the batch count's all-ones condition alone. The faults set the
+       flag at 32,766 batches and on a descriptor read, and a bin runs to exactly 32,767
+       batches and one batch further.
+     - the testbench's saturation run; the five planted faults of the patched RTL in
+       the sign-off's faults check (5 of 5 caught in signoff-13)
+   * - E4
+     - The spare-cell check skipped every spare on the used list, so a used NOR2 with an
+       input left open passed, and the planned failing demonstration could not succeed.
+     - medium
+     - The check holds every input of a used spare to a logic net or its own group's tie
+       cell.
+     - ``make check-spares-used-faults`` on the changed layout: a list naming a logic
+       cell, and a used input left open, on another group's tie cell or on an unused
+       spare's output, each failing
+   * - E5
+     - The [frozen] table started from the final database, which the sign-off cannot
+       read (schema 0.139 against 0.129), as release 1.1's change found.
+     - low
+     - The frozen table starts from release 2.1's final DEF.
+     - the sign-off's frozen check of both grades on the changed layout (signoff-13,
+       12 of 12 items, 0 changes outside the flag's spare clock gate and flop)

@@ -6,20 +6,23 @@ Knysna-BIN is placed six times on the GPU, once per graphics cluster. Each copy 
 flat hard block of 198.072 x 141.480 um in ASAP7, with its own clock tree, power grid
 and scan chains. These notes list what the chip must provide and what it may rely on.
 
-Release 2.1 is one layout of release 1.1's RTL that serves two speed grades, gclk at
-1.1 GHz and at 1.2 GHz (see Speed grades), with spare cells in its base layers for
-metal-only changes (see Metal-only changes). The layout is pd-09 (final DEF sha256
-bd0feb83, netlist 181f0b54). It was built against the 1.2 GHz constraints and reached
-by threshold swaps and the flow's repairs, and its outline, macros, pins, power grid
-and layers are release 1.1's and 2.0's. The project's SLVT check
-(``make check-slvt``) counts 400 SLVT cells of 63,575 on pd-09 (0.63%).
+Release 2.2 is release 2.1's layout with STATUS bit 7 SATURATED wired in metal from its
+spare cells (see Metal-only changes). Release 2.1 is one layout of release 1.1's RTL
+that serves two speed grades, gclk at 1.1 GHz and at 1.2 GHz (see Speed grades), with
+spare cells in its base layers. Its layout is pd-09 (final DEF sha256 bd0feb83, netlist
+181f0b54), built against the 1.2 GHz constraints and reached by threshold swaps and the
+flow's repairs, with the outline, macros, pins, power grid and layers of releases 1.1 and
+2.0. The change, eco-02 (final DEF 44761c8c, netlist 2251be96), keeps every cell, its
+place and the base layers, and reroutes 37 nets. The project's SLVT check
+(``make check-slvt``) counts 400 SLVT cells of 63,575 on both (0.63%).
 
 Every figure names the run that made it. The clock and slack figures come from the
-clock and slack report (``make report-clocks``) on pd-09, which times the layout on
-its own extraction. signoff-11 is the whole sign-off of pd-09 at both grades, with
-the power runs beside it. Figures that rest on the register file's typical-only
-timing view, or on the fixed macro power, are estimates. The figures of releases 1.1 and 2.0
-are in the notes of their own commits (tags v1.1 and v2.0).
+clock and slack report (``make report-clocks``, ``make eco-report-clocks``), which times
+a layout on its own extraction. signoff-13 is the whole sign-off of the changed layout at
+both grades, with the power runs beside it, and signoff-11 that of pd-09. Figures that
+rest on the register file's typical-only timing view, or on the fixed macro power, are
+estimates. The figures of releases 1.1, 2.0 and 2.1 are in the notes of their own commits
+(tags v1.1, v2.0 and v2.1).
 
 Clocks and resets
 =================
@@ -34,31 +37,34 @@ at each flop and register-file clock pin, with the 5% on-chip variation of the
 constraints. We give the earliest early arrival, the mean of the early and late
 arrivals, and the latest late arrival. Each corner was timed in a session of its own.
 The clock tree does not depend on the grade, and the report gives the same insertion
-with the constraints of either grade (pd-09, ``make report-clocks``):
+with the constraints of either grade (eco-02, ``make eco-report-clocks``):
 
 =======  =======  ==============  ======  =========================  =========================
 Clock    Mode     Sinks           Count   SS, ps (earliest, mean,    FF, ps (earliest, mean,
                                           latest)                    latest)
 =======  =======  ==============  ======  =========================  =========================
-gclk     func     flops           17,197  224.2, 260.4, 298.5        134.6, 157.9, 182.2
-gclk     func     register files  24      224.2, 250.4, 275.8        137.5, 151.6, 165.9
-cfg_clk  func     flops           80      132.7, 147.4, 163.8        78.5, 87.5, 97.2
-tclk     capture  flops           17,279  262.1, 302.0, 347.3        159.6, 184.9, 217.7
+gclk     func     flops           17,198  217.9, 260.4, 298.5        131.4, 157.9, 182.2
+gclk     func     register files  24      224.2, 250.5, 275.8        137.5, 151.6, 165.9
+cfg_clk  func     flops           80      132.8, 147.5, 163.8        78.5, 87.5, 97.2
+tclk     capture  flops           17,280  255.8, 302.0, 347.3        156.4, 184.9, 217.7
 tclk     capture  register files  24      262.1, 292.0, 320.9        162.4, 178.5, 194.8
-tclk     shift    flops           17,279  262.1, 302.0, 347.3        159.6, 184.9, 217.7
+tclk     shift    flops           17,280  255.8, 302.0, 347.3        156.4, 184.9, 217.7
 =======  =======  ==============  ======  =========================  =========================
+
+The earliest flop is the saturation flag's, clocked straight from its spare clock gate on a
+gclk leaf; on pd-09 the earliest gclk flop had 224.2 ps at SS and 134.6 ps at FF.
 
 The register-file count is the write and read clock pins of the twelve macros.
 
 - The neighbours balance their gclk roots to the mean arrival at the flops, 260.4 ps
   at SS and 157.9 ps at FF, in both grades. The triangle and L2 port budgets are set
   against that mean. The sign-off command measures the mean and the skew at the port
-  registers itself (260.4 ps at SS and 158.1 ps at FF in signoff-11, with 11.8 ps of
+  registers itself (260.4 ps at SS and 158.1 ps at FF in signoff-13, with 11.8 ps of
   port-register skew at SS, against 45.5 ps at 1.1 GHz and 41.7 ps at 1.2 GHz).
 - The limit stays at 350 ps to every flop and register-file pin at SS, with 80 ps of
   skew. The project's clock tree check (``make check-clock-tree``) reads 298.5 ps and
-  34.6 ps of skew on pd-09, over 17,197 flops and 24 register-file pins, with the
-  register files clocked 13 ps ahead of the flops' mean.
+  38.8 ps of skew on eco-02, over 17,198 flops and 24 register-file pins (pd-09: 34.6 ps
+  over 17,197), with the register files clocked 13 ps ahead of the flops' mean.
 - tclk passes its own root buffers ahead of the gclk multiplexer, so it arrives about
   40 ps later than gclk (347.3 ps at the latest flop). The 350 ps limit is gclk's.
 - In shift the register files see no tclk edge, because their clock gates are held off.
@@ -120,8 +126,8 @@ The L2 slice must grant credits only while ``l2_link_up`` is high, and never mor
 Slack at the ports and inside
 =============================
 
-The slack that the block leaves comes from the clock and slack report on pd-09
-(``make report-clocks``, with ``REPORT_GRADE=_1200`` for the 1.2 GHz grade), with the
+The slack that the block leaves comes from the clock and slack report on eco-02
+(``make eco-report-clocks``, with ``REPORT_GRADE=_1200`` for the 1.2 GHz grade), with the
 derates of the constraints (5% on cells and nets, 10% on the register file). Setup is
 at SS and hold at FF, in ps. Only the gclk period differs between the grades, so the
 hold columns and the shift column are the same in both.
@@ -132,10 +138,10 @@ In the 1.1 GHz grade (909 ps):
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       95.9        93.4        769.3       19.1        15.6        16.2
-Register to output      156.0       6,922.2     731.3       46.3        46.6        233.5
-Register to register    94.3        9,103.0     1,496.1     3.1         3.1         3.1
-Reset pins              187.4       187.4       943.9       none        none        32.6
+Input to register       96.5        93.3        769.4       18.7        14.5        16.2
+Register to output      143.4       6,922.2     731.3       45.9        45.5        233.5
+Register to register    94.3        9,102.9     1,496.1     3.1         3.1         3.1
+Reset pins              187.0       187.0       943.5       none        none        32.6
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the 1.2 GHz grade (833 ps):
@@ -144,10 +150,10 @@ In the 1.2 GHz grade (833 ps):
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       55.9        17.4        769.3       19.1        15.6        16.2
-Register to output      118.0       6,922.2     731.3       46.3        46.6        233.5
-Register to register    18.3        9,103.0     1,496.1     3.1         3.1         3.1
-Reset pins              111.4       111.4       943.9       none        none        32.6
+Input to register       56.4        17.3        769.4       18.7        14.5        16.2
+Register to output      105.4       6,922.2     731.3       45.9        45.5        233.5
+Register to register    18.3        9,102.9     1,496.1     3.1         3.1         3.1
+Reset pins              111.0       111.0       943.5       none        none        32.6
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
 - In function the worst input path runs from ``l2_credit`` into
@@ -167,8 +173,15 @@ Reset pins              111.4       111.4       943.9       none        none    
   longer pads endpoints that meet hold, so the chip should time the block's chain links
   flat at FF and not count on that margin.
 
+The port budgets are set against the mean gclk arrival through a reference flop that
+lies nearest it. The saturation flag's flop moved the mean by 0.01 ps and with it the
+choice of that flop, so the port figures moved by a few ps from pd-09's (the output path
+to ``l2_wr_addr[28]`` from 156.0 to 143.4 ps here) with no change on the port paths
+themselves. Inside the block only the paths that the change loads moved
+(``runs/eco-02.rst``).
+
 These figures are the layout tool's, on the layout's own extraction. The sign-off
-command extracts again and times both grades (signoff-11: setup at SS +101.9 ps in
+command extracts again and times both grades (signoff-13: setup at SS +97.8 ps in
 function and +101.0 ps in capture at 1.1 GHz, from ``l2_credit`` and ``cfg_rst_n``;
 +27.9 ps in function at 1.2 GHz, inside, from ``u_reset_hold.holding`` into the pass
 sequencer's accept clock gate, and +25.0 ps in capture from ``cfg_rst_n``; hold at FF
@@ -177,12 +190,12 @@ chip should take the smaller figure.
 
 The sign-off timer stops tclk at every clock gate whose functional enable is held low,
 which in shift is every gate, so in shift it times only the ungated registers
-(12 registers in signoff-11, with +910.0 ps of setup at SS and +12.3 ps of hold at FF).
+(12 registers in signoff-13, with +910.0 ps of setup at SS and +12.3 ps of hold at FF).
 The shift column above and the project's shift timing check
 (``make check-shift-timing``) are therefore the timing of the chains and scan ports at
 400 MHz. The check times every scan flop on tclk in shift and stands in for sign-off
-there. On pd-09 it reads +731.3 ps of setup at SS, at ``scan_out[10]``, and +3.1 ps of
-hold at FF, over 17,267 scan flops. Hold along the chains is also timed by sign-off in
+there. On eco-02 it reads +731.3 ps of setup at SS, at ``scan_out[10]``, and +3.1 ps of
+hold at FF, over 17,268 scan flops, as on pd-09. Hold along the chains is also timed by sign-off in
 capture, where every group takes the same edge. In the shift column, hold from the
 functional inputs to the D pins is left out, because ``scan_en`` holds every scan flop
 on its scan input.
@@ -212,22 +225,23 @@ grade has its own power runs in function and in shift:
 =======  ========  ===================================================  ================
 Grade    Mode      Power at SS, VDD drop, VSS drop                      Run
 =======  ========  ===================================================  ================
-1.1 GHz  function  69.24 mW, 1.49%, 1.89%                               ``power_func``
-1.1 GHz  shift     10.91 mW, 0.12%, 0.22%                               ``power_shift``
-1.2 GHz  function  72.89 mW, 1.56%, 1.98%                               ``power_func_1200``
-1.2 GHz  shift     10.91 mW, 0.13%, 0.23%                               ``power_shift_1200``
+1.1 GHz  function  69.24 mW, 1.49%, 1.89%                               ``power_func_eco``
+1.1 GHz  shift     10.91 mW, 0.12%, 0.22%                               ``power_shift_eco``
+1.2 GHz  function  72.90 mW, 1.56%, 1.98%                               ``power_func_1200_eco``
+1.2 GHz  shift     10.91 mW, 0.13%, 0.23%                               ``power_shift_1200_eco``
 =======  ========  ===================================================  ================
 
 The drop is static, at SS, from the sources above, and is linear in current. The limit
 is 3% per rail at 1.25 times the power, which gives 1.86% and 2.37% at 1.1 GHz and
 1.95% and 2.48% at 1.2 GHz in function. The worst points in function lie at the register
 files ``u_bank[5]`` (VDD) and ``u_bank[2]`` (VSS) in both grades, and in shift at clock
-buffers. All figures are from signoff-11.
+buffers. All figures are from signoff-13 on eco-02, and equal signoff-11's on pd-09 to
+0.01 mW.
 
 Each register file counts the specification's 2 mW in function and 0.2 mW in shift, on
 top of its typical Liberty view, so every power figure and drop is an estimate
-(the register files take 56.92 of 69.24 mW at 1.1 GHz and 59.55 of 72.89 mW at 1.2 GHz
-in function, and 3.95 mW of 10.91 mW in shift; signoff-11). The
+(the register files take 56.92 of 69.24 mW at 1.1 GHz and 59.55 of 72.90 mW at 1.2 GHz
+in function, and 3.95 mW of 10.91 mW in shift; signoff-13). The
 shift figure is taken over 4,400 tclk edges of random data, after the chains have been
 filled end to end (the testbench's shift run).
 
@@ -241,9 +255,10 @@ Test
 in shift. tclk runs at 100 MHz in capture and at 400 MHz in shift. In test mode each
 reset pin drives its domain reset directly.
 
-The 17,267 scan flops form 16 chains, ``scan_in[k]`` to ``scan_out[k]``, in four shift
-groups of four chains (pd-09, from its chain list ``scan_chains.txt``, the same lengths
-as release 2.0). Spare flops are in no chain:
+The 17,268 scan flops form 16 chains, ``scan_in[k]`` to ``scan_out[k]``, in four shift
+groups of four chains (eco-02, from its chain list ``scan_chains.txt``). Release 2.1's
+chains are release 2.0's, and release 2.2's flag flop ``spare_10_02_flop`` joins chain 15 at
+position 277. The unused spare flops are in no chain:
 
 =====  ========  ===============================  ==========
 Group  Chains    Lengths (flops)                  Scan flops
@@ -251,7 +266,7 @@ Group  Chains    Lengths (flops)                  Scan flops
 0      0 to 3    1,080, 1,079, 1,079, 1,079       4,317
 1      4 to 7    1,080, 1,079, 1,079, 1,079       4,317
 2      8 to 11   1,080, 1,079, 1,079, 1,079       4,317
-3      12 to 15  1,079, 1,079, 1,079, 1,079       4,316
+3      12 to 15  1,079, 1,079, 1,079, 1,080       4,317
 =====  ========  ===============================  ==========
 
 A two-bit phase count selects one group on each tclk edge in shift, and a tclk edge
@@ -270,12 +285,12 @@ where all groups capture together.
 - Each scan flop passes its scan input to its inverted output, so data leaves a chain
   inverted once per flop. ``scan_out[k]`` is the last flop's output gated by
   ``test_mode``, and stays 0 in function.
-- One tclk edge in shift clocks at most the largest group, 4,317 of the 17,267 scan
-  flops (25.0%, against 27%). The shift simulation of pd-09's final netlist
-  (``make check-scan-shift``) starts from each of the four states of the phase count
-  with ``scan_en`` high before the first edge (4,316 to 4,317 of the
-  17,267 scan flops on every edge, and all 16 chains end to end, in signoff-11's project
-  checks).
+- One tclk edge in shift clocks one group, 4,317 of the 17,268 scan flops (25.0%,
+  against 27%). The shift simulation of the changed final netlist
+  (``make check-scan-shift`` with its used-spare list) starts from each of the four
+  states of the phase count with ``scan_en`` high before the first edge (4,317 scan
+  flops on every edge, the flag among them, and all 16 chains end to end, in
+  signoff-13's project checks).
 - The register files' enables are held low in shift. Memory BIST runs from the CONTROL
   register in function and reports one fail bit per macro.
 
@@ -379,20 +394,41 @@ least +94 ps.
 A metal-only change is an ECO on release 2.1's routed database with its own sign-off
 configuration, with a [frozen] table that keeps the base layers, pins and outline.
 Both grades' whole sign-offs judge it, with the clock tree, crossings, slack and scan
-checks among them, and so do the project's checks: the spare-cell check with the
-change's list of used spares (``SPARE_USED``), which fails on any other spare that is
-moved, resized or joined to logic, the clock tree check, the shift timing check, the
-scan shift simulation from every start state, the floorplan and scan check, and the
-four-state reset check.
+checks among them, and so do the project's checks with the change's list of used
+spares (``USED_SPARES``): the spare-cell check, which holds every input of a used spare
+to a logic net or its own group's tie cell and fails on any other spare that is moved,
+resized or joined to logic, the clock tree check, the shift timing check, the scan
+shift simulation from every start state and the floorplan and scan check, which take
+a used spare flop as a scan flop of its chain, and the four-state reset check.
+
+The first such change is release 2.2's STATUS bit 7 (``eco/saturation.tcl``, run
+eco-02). It uses 16 spares of two groups and touches 37 nets, 15 of them new, with no
+cell added, removed, moved or resized. The router rewired those nets on M1 to M7 (M1 for
+pin access only) with vias V1 to V6, and M8, M9 and their vias are untouched:
+
+- group ``spare_10_02`` in the flush writer's region, 10 um from the batch count's
+  all-ones gate: the flag register (SDFHx1) and its clock gate (ICGx1), the set term
+  (NAND2, NOR2, INV), the next state (NOR2 with the domain reset), the enable (NAND2 and
+  AO22 with the inverted scan enable), the flag's repeater (INV and BUFx4) and the
+  XOR2, its other input on the group's TIELO, as delay on the chain link after the flag;
+- group ``spare_03_00`` beside the config registers: the W1C clear (NOR2), the clear
+  terms (AOI22 with START_PASS), their repeater (BUFx4), the STATUS read select (NOR2)
+  and read data bit 7 (AO22), whose output takes the read register's D pin.
+
+The flag's clock gate hangs on ``clknet_leaf_92__019212_``, a gclk leaf that feeds clock
+gates which clock their registers directly, as the spare's does. Its test enable is on
+shift group 3's enable and the flop joins chain 15 of group 3 at position 277, so every
+group holds 4,317 scan flops.
 
 Hand-off files
 ==============
 
-Release 2.1 is handed over from ``build/handoff/``, which ``make signoff`` fills from
-the final layout (``build/pd/``) and the sign-off power runs of both grades on it
-(``make handoff`` alone). The set is release 2.0's with the spare-cell list added. ``MANIFEST.rst`` gives each file's grade, size, checksum, and
-the stage and commit that made it. Releases 1.0, 1.1 and 2.0 are rebuilt and
-handed over from their own commits (tags v1.0, v1.1 and v2.0).
+Release 2.2 is handed over from ``build/handoff/``, which ``make signoff`` fills from the
+changed layout (``build/eco/pd/``) and the sign-off power runs of both grades on it (``make
+eco-handoff`` alone). The set is release 2.1's, and its spare list gains a ``used`` column
+that marks the 16 spares that the change wired. ``MANIFEST.rst`` gives each file's grade,
+size, checksum, and the stage and commit that made it. Releases 1.0 to 2.1 are rebuilt and
+handed over from their own commits (tags v1.0, v1.1, v2.0 and v2.1).
 
 =====================================  ========================================  ======================
 File                                   Content                                   Made by
@@ -416,8 +452,9 @@ File                                   Content                                  
                                        shift) at one corner (SS, FF), written    session a view
                                        without the input driving cell, for both
                                        grades
-``knysna_bin.spares.csv``              name, cell, place and orientation of      final stage
-                                       every spare cell
+``knysna_bin.spares.csv``              name, cell, place and orientation of      final stage, used
+                                       every spare cell, and whether the change  column from the
+                                       uses it                                   change's list
 ``power.csv``                          power of each grade in function and       ``make handoff``, from
                                        shift at SS with its parts, the drop on   the power runs
                                        each rail, and the macro figures used

@@ -119,3 +119,8 @@ eco-report-paths: eco-final
 	    $(call run_layout,scripts/report_eco_paths.tcl,$(ECO_PATH_DIR)/before_$${sdc}_$$corner.log) || exit 1; \
 	done
 	$(PYTHON) scripts/eco_paths_table.py --reports $(ECO_PATH_DIR) --out $(ECO_PATH_DIR)/eco_paths.csv
+
+# CLOCK AND SLACK REPORT OF THE CHANGED LAYOUT
+.PHONY: eco-report-clocks
+eco-report-clocks: eco-final
+	$(ECO_MAKE) report-clocks
