@@ -19,7 +19,8 @@ place and the base layers, and reroutes 37 nets. The project's SLVT check
 Every figure names the run that made it. The clock and slack figures come from the
 clock and slack report (``make report-clocks``, ``make eco-report-clocks``), which times
 a layout on its own extraction. signoff-13 is the whole sign-off of the changed layout at
-both grades, with the power runs beside it, and signoff-11 that of pd-09. Figures that
+both grades, with the power runs beside it, signoff-14 the release run of 2.2 from a clean
+checkout, whose figures equal signoff-13's, and signoff-11 the whole sign-off of pd-09. Figures that
 rest on the register file's typical-only timing view, or on the fixed macro power, are
 estimates. The figures of releases 1.1, 2.0 and 2.1 are in the notes of their own commits
 (tags v1.1, v2.0 and v2.1).

@@ -41,6 +41,7 @@ signoff-11  2026-12-21  sign-off (whole)    +25.0     0         +3.2          0 
 signoff-12  2026-12-21  release 2.1         +25.0     0         +3.2          0         0      pd-09 clean, --release: PASS at both
 eco-02      2026-12-21  metal-only ECO      +21.2     0         +9.9          0         0      pd-09, 16 spares used, 37 nets, 0 cells
 signoff-13  2026-12-21  sign-off (whole)    +25.0     0         +3.2          0         0      eco-02: PASS at both (+97.8 at 909)
+signoff-14  2026-12-21  release 2.2         +25.0     0         +3.2          0         0      eco-02 clean, --release: PASS at both
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -59,6 +60,6 @@ figures of signoff-11 (knysna_bin and knysna_bin_1200) and of signoff-13 (knysna
 knysna_bin_1200_eco), written by the sign-off command's ``--record``. eco-02 is release 2.2's
 metal-only change on pd-09's final database (``eco-02.rst``; its slack is the layout tool's
 worst over the endpoints that the change loads or creates, at 833 ps, and its hold the worst
-of those at FF, with the table in ``eco-02.paths.csv``), and signoff-13 its whole sign-off at
-both grades. The hold column of the signoff rows is the sign-off command's; in shift it times no
+of those at FF, with the table in ``eco-02.paths.csv``), signoff-13 its whole sign-off at
+both grades, and signoff-14 the release run of 2.2 at commit 6a1a53a (tag v2.2). The hold column of the signoff rows is the sign-off command's; in shift it times no
 scan flop, and the project's shift timing check gives +3.1 ps there on pd-09.

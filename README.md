@@ -29,6 +29,10 @@ flow scripts are unchanged, so `make` still builds pd-09; the RTL and testbench 
 patches in `eco/` that make applies to a copy in `build/eco/src`, and the layout change is
 `eco/saturation.tcl` on pd-09's final database.
 
+Release 2.2 is commit 6a1a53a (tag v2.2). Its release run signoff-14, one `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder and HOME, rebuilt
+pd-09 and the change identically (final DEFs bd0feb83 and 44761c8c) and gives SIGNOFF PASS at
+both grades, with every recorded figure equal to signoff-13's (`runs/signoff-14.rst`).
 The whole sign-off run signoff-13 (`make signoff SIGNOFF_FLAGS=--record`, commit 279532f,
 83.5 minutes for both grades) gives SIGNOFF PASS on the changed layout at 1.1 GHz
 (`signoff/knysna_bin_eco.toml`, the locked limits) and at 1.2 GHz
@@ -67,18 +71,21 @@ RTL pass beside them, and the hand-off set is built from the change (`runs/signo
 
 ## Status
 
-**Signed off at both grades, with one tool item open.** The figures below are from the
-changed layout eco-02 and signoff-13 at commit 279532f unless a row names another run.
+**Signed off and released at both grades, with one tool item open.** The figures below are
+from the changed layout eco-02 and signoff-13 at commit 279532f unless a row names another
+run; the release run signoff-14 at commit 6a1a53a (tag v2.2) gave the same figures.
 `signoff/pending` holds one tool item, as in every release: in shift the sign-off timer
 holds every clock gate's output at 0, because its functional enable is constant there
 although its test enable toggles, so it clocks 12 registers and none of the 17,268 scan
-flops. It was tried again on eco-02 at both grades with the same result. The project's
+flops. It was tried again on eco-02 at both grades, in signoff-13 and in the release run
+signoff-14, with the same result. The project's
 shift timing check (`make check-shift-timing`) stands in for it, and the sign-off times
 chain hold in capture as well.
 
-CI (`make ci`) passes on a clean checkout (9 passed, 12.5 minutes, on commit 279532f, with an empty HOME). The release run of 2.2, one
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, has not run yet. What stays open
-is listed in the run records:
+CI (`make ci`) passes on a clean checkout with an empty HOME: 9 passed in 12.5 minutes on
+commit 279532f, and 9 passed on commit 6170532 in 44 minutes while the release run shared the
+machine. The release run of 2.2 (signoff-14) passed at both grades with `"release": true`.
+What stays open is listed in the run records:
 
 - Base-layer items that metal cannot mend stay for the next base-layer release: the
   register files stand 13 ps ahead of the flops' mean (`runs/pd-09.rst`), and the register
