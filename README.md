@@ -83,8 +83,8 @@ shift timing check (`make check-shift-timing`) stands in for it, and the sign-of
 chain hold in capture as well.
 
 CI (`make ci`) passes on a clean checkout with an empty HOME: 9 passed in 12.5 minutes on
-commit 279532f, and 9 passed on commit 6170532 in 44 minutes while the release run shared the
-machine. The release run of 2.2 (signoff-14) passed at both grades with `"release": true`.
+commit 279532f, and 9 passed in 21 minutes on commit 432e228 on the machine of the release
+run. The release run of 2.2 (signoff-14) passed at both grades with `"release": true`.
 What stays open is listed in the run records:
 
 - Base-layer items that metal cannot mend stay for the next base-layer release: the
