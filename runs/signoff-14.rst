@@ -26,6 +26,11 @@ came out as pd-09 (final DEF bd0feb83, netlist 181f0b54) and eco-02 (final DEF 4
 netlist 2251be96), the sha256 prefixes of the earlier builds. The hand-off manifest names
 commit 6a1a53a.
 
+An earlier release run of the same commit, on the machine before, was cut off by that
+machine's shutdown during the 1.1 GHz sign-off, after its layouts had rebuilt identically and
+coverage had passed. It reached no verdict, its folder was lost with the machine, and this run
+replaces it.
+
 Results
 =======
 
