@@ -131,7 +131,6 @@ check-floorplan: $(PLACED).odb
 	exit $$status
 
 include scripts/checks.mk
-include eco/eco.mk
 
 # SIGN-OFF
 # The hand-off set goes to integration in one folder: GDS, abstract, final netlist, SPEF and Liberty views
@@ -146,10 +145,9 @@ handoff: layout-final layout-views
 	$(PYTHON) scripts/handoff.py --design $(DESIGN) --layout $(PD_DIR) --reports $(SIGNOFF_REPORTS) \
 	  --out $(HANDOFF_DIR)
 
-# Release 2.2 is the metal-only change on release 2.1's layout: make builds release 2.1's layout in PD_DIR
-# and the change on it, and signs off the changed layout at 1.1 GHz, then at 1.2 GHz, each grade with its
-# power variants beside it. The next grade starts only when the last one's runs have ended, because two
-# whole sign-offs do not fit in memory together. Every step runs, and the target fails if any step failed.
+# The layout is signed off at 1.1 GHz, then at 1.2 GHz, each grade with its power variants beside it.
+# The next grade starts only when the last one's runs have ended, because two whole sign-offs do not fit
+# in memory together. Every step runs, and the target fails if any step failed.
 # SIGNOFF_FLAGS=--release gives the release run.
 signoff:
 	@failed=0; \
@@ -170,12 +168,13 @@ signoff:
 	  step "power in function, $$config" finish $$func_pid $(SIGNOFF_REPORTS)/$$func_power.log; \
 	  step "power in shift, $$config" finish $$shift_pid $(SIGNOFF_REPORTS)/$$shift_power.log; \
 	}; \
-	step "layouts and views" $(MAKE) --no-print-directory eco-final; \
+	step "layout and views" $(MAKE) --no-print-directory layout-final layout-views; \
 	mkdir -p $(SIGNOFF_REPORTS); \
-	grade $(DESIGN)_eco power_func_eco power_shift_eco; \
-	grade $(DESIGN)_1200_eco power_func_1200_eco power_shift_1200_eco; \
-	step "project checks" $(MAKE) --no-print-directory eco-checks; \
-	step "hand-off" $(MAKE) --no-print-directory eco-handoff; \
+	grade $(DESIGN) power_func power_shift; \
+	grade $(DESIGN)_1200 power_func_1200 power_shift_1200; \
+	step "project checks" $(MAKE) --no-print-directory checks; \
+	step "shift group check" $(MAKE) --no-print-directory check-shift-groups; \
+	step "hand-off" $(MAKE) --no-print-directory handoff; \
 	echo "sign-off: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -196,8 +195,6 @@ CI_SIGNOFF_DIR := $(BUILD)/signoff-ci
 # sign-off runs every function check at both grades.
 CI_FUNCTION := lock,design,bench,coverage,mutants,faults
 CI_FUNCTION_1200 := lock,design,bench
-# Release 2.2's change runs its bench on the patched sources, which make eco-src writes to build/eco/src.
-CI_FUNCTION_ECO := lock,design,bench
 
 .PHONY: ci
 ci:
@@ -208,15 +205,10 @@ ci:
 	  if "$$@"; then passed=$$((passed + 1)); echo "=== $$name: passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$name: FAILED"; fi; \
 	}; \
-	eco_function() { \
-	  $(MAKE) --no-print-directory eco-src && \
-	  signoff run signoff/$(DESIGN)_eco.toml --only $(CI_FUNCTION_ECO) --out $(CI_SIGNOFF_DIR)/$(DESIGN)_eco; \
-	}; \
 	step function signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF_DIR)/$(DESIGN); \
 	step function-1200 signoff run signoff/$(DESIGN)_1200.toml --only $(CI_FUNCTION_1200) \
 	  --out $(CI_SIGNOFF_DIR)/$(DESIGN)_1200; \
 	step shift-groups $(MAKE) --no-print-directory check-shift-groups CHECK_DIR=$(BUILD)/checks; \
-	step function-eco eco_function; \
 	step synthesis $(MAKE) --no-print-directory synth; \
 	step placement $(MAKE) --no-print-directory place; \
 	step equivalence $(MAKE) --no-print-directory equivalence; \

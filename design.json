@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=registers",
       "+test=bist",
-      "+test=shift"
+      "+test=shift",
+      "+test=saturation +replay_preload=u_replay[3].:71:1:ffee7ff7,fffe7fff,fffe7fff"
     ],
     "timescale": "1ns/1ps"
   },

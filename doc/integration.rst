@@ -16,9 +16,14 @@ flow's repairs, with the outline, macros, pins, power grid and layers of release
 place and the base layers, and reroutes 37 nets. The project's SLVT check
 (``make check-slvt``) counts 400 SLVT cells of 63,575 on both (0.63%).
 
+These notes describe release 2.2, which is built from tag v2.2. The sources on this
+commit hold release 2.2's change as ordinary RTL and build a new base layer for release
+3.0, which is not signed off yet; nothing at the interface has changed for it so far.
+
 Every figure names the run that made it. The clock and slack figures come from the
-clock and slack report (``make report-clocks``, ``make eco-report-clocks``), which times
-a layout on its own extraction. signoff-13 is the whole sign-off of the changed layout at
+clock and slack report (``make report-clocks`` on release 2.2's tag, and its
+``make eco-report-clocks`` on the changed layout), which times a layout on its own
+extraction. signoff-13 is the whole sign-off of the changed layout at
 both grades, with the power runs beside it, signoff-14 the release run of 2.2 from a clean
 checkout, whose figures equal signoff-13's, and signoff-11 the whole sign-off of pd-09. Figures that
 rest on the register file's typical-only timing view, or on the fixed macro power, are
@@ -402,8 +407,8 @@ resized or joined to logic, the clock tree check, the shift timing check, the sc
 shift simulation from every start state and the floorplan and scan check, which take
 a used spare flop as a scan flop of its chain, and the four-state reset check.
 
-The first such change is release 2.2's STATUS bit 7 (``eco/saturation.tcl``, run
-eco-02). It uses 16 spares of two groups and touches 37 nets, 15 of them new, with no
+The first such change is release 2.2's STATUS bit 7 (``eco/saturation.tcl`` at tag
+v2.2, run eco-02). It uses 16 spares of two groups and touches 37 nets, 15 of them new, with no
 cell added, removed, moved or resized. The router rewired those nets on M1 to M7 (M1 for
 pin access only) with vias V1 to V6, and M8, M9 and their vias are untouched:
 
@@ -424,9 +429,9 @@ group holds 4,317 scan flops.
 Hand-off files
 ==============
 
-Release 2.2 is handed over from ``build/handoff/``, which ``make signoff`` fills from the
-changed layout (``build/eco/pd/``) and the sign-off power runs of both grades on it (``make
-eco-handoff`` alone). The set is release 2.1's, and its spare list gains a ``used`` column
+Release 2.2 is handed over from ``build/handoff/``, which ``make signoff`` at tag v2.2
+fills from the changed layout (``build/eco/pd/``) and the sign-off power runs of both
+grades on it (``make eco-handoff`` alone). The set is release 2.1's, and its spare list gains a ``used`` column
 that marks the 16 spares that the change wired. ``MANIFEST.rst`` gives each file's grade,
 size, checksum, and the stage and commit that made it. Releases 1.0 to 2.1 are rebuilt and
 handed over from their own commits (tags v1.0, v1.1, v2.0 and v2.1).

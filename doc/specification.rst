@@ -632,14 +632,11 @@ writer's nets, and the clear terms and the STATUS read path come from the
 configuration registers as flop-to-flop paths across the die. The integration notes
 (Metal-only changes) give the procedure.
 
-The RTL change is kept as patches in ``eco/``, one for each concern:
-
-- ``flush_writer``: the ``saturate`` output;
-- ``config_regs``: the ``saturated`` flag, its clock gate and STATUS bit 7;
-- ``knysna_bin``: the connection between the two;
-- the testbench: the runs that cover the flag.
-
-``make eco-src`` applies them to a copy of the sources in ``build/eco/src``, and the
-change's synthesis and equivalence use that copy. ``rtl/``, ``tb/``, the constraints
-and the flow scripts stay as release 2.1 has them, so that ``make`` still builds
-release 2.1's layout, which is the database that the change starts from.
+In release 2.2 the RTL change was kept as patches beside the sources, one for the
+flush writer's ``saturate`` output, one for the ``saturated`` flag with its clock gate
+and STATUS bit 7 in ``config_regs``, one for their connection in ``knysna_bin`` and one
+for the testbench's runs. From release 3.0 on they are part of ``rtl/`` and ``tb/``.
+The flag is an ordinary register behind its own ``clock_gate`` on shift group 3's test
+enable, and a scan flop of that group, so each new layout places it like any other
+register. Release 2.2 is built from its tag, which holds the patches and the layout
+script of the metal-only change.

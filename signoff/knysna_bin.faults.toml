@@ -34,3 +34,24 @@ says = "FAIL shift_groups: rtl,"
 patch = "tests/faults/shift_enable3_stuck.patch"
 command = "make check-shift-groups CHECK_DIR=build/fault-checks"
 says = "FAIL shift_groups: rtl,"
+
+# STATUS bit 7 SATURATED: each of these is caught by the saturation run.
+[[fault]]
+patch = "tests/faults/start_pass_keeps_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_beats_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/set_one_batch_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/set_by_descriptor.patch"
+fails = "bench"

@@ -1,25 +1,9 @@
-include = ["signoff/knysna_bin_1200.limits.toml", "signoff/knysna_bin.common.toml", "signoff/knysna_bin.faults.toml"]
-design = "design_1200.json"
-# The timing audit reads every port in each mode of the routed design and ran for over 50 minutes in
-# the first two whole runs, so every time-out is stretched.
-patience = 4
+include = ["signoff/knysna_bin_1200.grade.toml"]
 
-# The 1.2 GHz grade is signed off on the same layout as the 1.1 GHz grade.
-[files]
-synth = "build/synth/knysna_bin.v"
-def = "build/pd/8_final.def"
-gds = "build/pd/8_final.gds"
-
-# MODES
-# Shift keeps its constraints, since no figure of shift changes with the grade.
-[[mode]]
-name = "func"
-sdc = ["constraints/func_1200.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture_1200.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# POWER
+# Cell power is judged over the sustained small-triangle workload alone, as the drop check's variant takes
+# it: the window leaves out reset, set-up and the drain at the end of the run.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

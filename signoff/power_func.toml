@@ -1,7 +1,4 @@
 include = ["signoff/knysna_bin.toml", "signoff/power_func.limits.toml", "signoff/power_sources.toml"]
 
-# The sustained small-triangle workload of the testbench gives the activity.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+# The drop in function: the main configuration's workload window, the sustained small-triangle workload,
+# with the bumps as sources.

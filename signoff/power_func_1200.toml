@@ -1,7 +1,4 @@
 include = ["signoff/knysna_bin_1200.toml", "signoff/power_func.limits.toml", "signoff/power_sources.toml"]
 
-# The sustained small-triangle workload of the testbench gives the activity, with gclk at 833 ps.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+# The drop in function at 1.2 GHz: the grade's main configuration's workload window, the sustained
+# small-triangle workload with gclk at 833 ps, with the bumps as sources.

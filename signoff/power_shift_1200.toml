@@ -1,4 +1,4 @@
-include = ["signoff/knysna_bin_1200.toml", "signoff/power_shift.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/knysna_bin_1200.grade.toml", "signoff/power_shift.limits.toml", "signoff/power_sources.toml"]
 
 # The testbench's shift run fills every chain with random data at 400 MHz, then shifts one more chain
 # length; the window is that second part alone.

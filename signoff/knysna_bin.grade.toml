@@ -1,8 +1,13 @@
-include = ["signoff/knysna_bin.limits.toml", "signoff/knysna_bin.common.toml", "signoff/knysna_bin_eco.common.toml"]
-design = "eco/design.json"
+include = ["signoff/knysna_bin.limits.toml", "signoff/knysna_bin.common.toml", "signoff/knysna_bin.faults.toml"]
+design = "design.json"
 # The timing audit reads every port in each mode of the routed design and ran for over 50 minutes in
 # the first two whole runs, so every time-out is stretched.
 patience = 4
+
+[files]
+synth = "build/synth/knysna_bin.v"
+def = "build/pd/8_final.def"
+gds = "build/pd/8_final.gds"
 
 # MODES
 [[mode]]

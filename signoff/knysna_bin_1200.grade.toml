@@ -1,8 +1,14 @@
-include = ["signoff/knysna_bin_1200.limits.toml", "signoff/knysna_bin.common.toml", "signoff/knysna_bin_eco.common.toml"]
-design = "eco/design_1200.json"
+include = ["signoff/knysna_bin_1200.limits.toml", "signoff/knysna_bin.common.toml", "signoff/knysna_bin.faults.toml"]
+design = "design_1200.json"
 # The timing audit reads every port in each mode of the routed design and ran for over 50 minutes in
 # the first two whole runs, so every time-out is stretched.
 patience = 4
+
+# The 1.2 GHz grade is signed off on the same layout as the 1.1 GHz grade.
+[files]
+synth = "build/synth/knysna_bin.v"
+def = "build/pd/8_final.def"
+gds = "build/pd/8_final.gds"
 
 # MODES
 # Shift keeps its constraints, since no figure of shift changes with the grade.

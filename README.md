@@ -8,15 +8,38 @@ writes full batches and one descriptor per bin to the L2 slice. It is one flat b
 in ASAP7 with a register port on a 200 MHz clock, memory BIST on its twelve
 register-file macros, and full scan in four staggered shift groups. One layout serves
 two speed grades: gclk at 1.1 GHz (909 ps) and at 1.2 GHz (833 ps). It carries spare
-cells for changes made in metal alone, and release 2.2 is the first such change.
+cells for changes made in metal alone, and release 2.2 was the first such change.
+
+This commit is not a release. Its sources take release 2.2's change in as ordinary RTL and
+build a new base layer for release 3.0, which is to draw 15% less cell power at both grades;
+that layout is not signed off yet (see Toward release 3.0). The picture and the targets table
+below are those of release 2.2, tag v2.2.
 
 <img src="doc/layout.png" width="420" alt="Routed layout of knysna_bin">
 
-The picture is the routed layout of release 2.2, eco-02 (`make eco-image`), with the spare
+The picture is the routed layout of release 2.2, eco-02 (`make eco-image` at tag v2.2), with the spare
 cell groups in green and the nets of the metal-only change in cyan, between the flag's group
 beside the flush writer and the read group beside the config registers. The batch macros
 stand along the north and south edges of the middle third and the replay macros in the east
 third. The front end fills the west third and the flush writer the east third.
+
+## Toward release 3.0
+
+Release 3.0 is to be a new base layer of the same block, with the same outline, pins,
+macros, power grid and layers, and the same limits at both grades. On this commit:
+
+- `rtl/` and `tb/` hold release 2.2's change. The saturation flag is an ordinary register
+  behind its own clock gate on shift group 3's test enable, a scan flop of that group, and
+  the testbench is release 2.2's patched testbench, with the run `test=saturation` in both
+  grades' bench lists. The five planted faults of the flag patch `rtl/` (`tests/faults/`).
+- Release 2.2's patches, layout script, ECO configurations and make targets have left
+  `make`; they stay at tag v2.2, which builds release 2.2 as before (Building releases 1.0
+  to 2.2). The project's checks keep their list of used spares for a later metal-only change.
+- Both grades' main configurations judge power over the workload window alone
+  (`workload_start_ns` to `workload_end_ns`), as the drop check's variants do, and the power
+  variants take that window from them.
+
+Nothing of release 3.0's layout is signed off on this commit.
 
 ## Release 2.2
 
@@ -24,10 +47,10 @@ Release 2.2 adds STATUS bit 7 SATURATED (`doc/interface.rst`, Registers): it is 
 update finds a bin already at 32,767 batches, so software can tell that a pass ran past the
 65,536-primitive limit and that a descriptor's counts saturated. It is a metal-only change
 on release 2.1's routed layout (pd-09), wired from 16 of its spare cells with no cell added,
-removed, moved or resized (`runs/eco-02.rst`). Release 2.1's RTL, testbench, constraints and
-flow scripts are unchanged, so `make` still builds pd-09; the RTL and testbench changes are
-patches in `eco/` that make applies to a copy in `build/eco/src`, and the layout change is
-`eco/saturation.tcl` on pd-09's final database.
+removed, moved or resized (`runs/eco-02.rst`). At tag v2.2, release 2.1's RTL, testbench, constraints
+and flow scripts are unchanged, so `make` there builds pd-09; the RTL and testbench changes
+are patches in `eco/` that make applies to a copy in `build/eco/src`, and the layout change
+is `eco/saturation.tcl` on pd-09's final database.
 
 Release 2.2 is commit 6a1a53a (tag v2.2). Its release run signoff-14, one `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder and HOME, rebuilt
@@ -69,7 +92,7 @@ RTL pass beside them, and the hand-off set is built from the change (`runs/signo
   cell, and the floorplan and scan check and the scan shift check take the used flop as a
   scan flop of its chain. Each is shown failing on a bad input (`make eco-checks`).
 
-## Status
+## Status of release 2.2
 
 **Signed off and released at both grades, with one tool item open.** The figures below are
 from the changed layout eco-02 and signoff-13 at commit 279532f unless a row names another
@@ -159,12 +182,11 @@ signed off at both grades by signoff-09 and released by signoff-10 (`runs/signof
 | `rtl/` | SystemVerilog RTL, one module per file; top `knysna_bin` |
 | `sim/` | simulation models of the register-file macro and the kit cells used by the wrappers |
 | `model/` | reference model (Python) and the Murphi protocol models |
-| `tb/`, `tests/` | self-checking testbench, generated test cases, planted faults of the shift-phase logic, bad layouts and a bad used-spare list for the spare-cell check, test notes |
-| `eco/` | release 2.2's change: RTL and testbench patches, its design files, planted faults of the patched RTL, the layout script, its picture script and make include |
+| `tb/`, `tests/` | self-checking testbench, generated test cases, planted faults of the shift-phase logic and the saturation flag, bad layouts and a bad used-spare list for the spare-cell check, test notes |
 | `constraints/` | SDC by mode and grade: `func.sdc`, `capture.sdc` (1.1 GHz), `func_1200.sdc`, `capture_1200.sdc` (1.2 GHz), `shift.sdc` (both) |
 | `flow/` | layout scripts by stage: setup, floorplan, power grid, spare cells, scan, placement, threshold swaps, clock tree, routing, ECO, finishing, views, the SDC of each grade |
-| `scripts/` | the project's own checks (floorplan, spare cells, clock tree, SLVT, hold buffers, utilization, shift timing, four-state reset, scan shift, shift groups) and their used-spare demonstrations, the clock, endpoint, register-file and changed-path reports, and the hand-off script |
-| `signoff/` | sign-off configurations of both grades for release 2.1's layout and for the change (`*_eco.toml`), the locked limits and the 1.2 GHz grade's limits, bump sources, open items |
+| `scripts/` | the project's own checks (floorplan, spare cells, clock tree, SLVT, hold buffers, utilization, shift timing, four-state reset, scan shift, shift groups) and their used-spare demonstrations, the clock, endpoint and register-file reports, and the hand-off script |
+| `signoff/` | sign-off configurations of both grades (`knysna_bin.toml`, `knysna_bin_1200.toml`, each with its grade's design, files and modes in `*.grade.toml`) and their power variants, the locked limits and the 1.2 GHz grade's limits, bump sources, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -177,27 +199,28 @@ needs and does not contain. `build/` may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutant and planted-fault checks at 1.1 GHz, and its lock, design and bench checks at 1.2 GHz and of the change on the patched sources; the shift group check of the RTL; synthesis; the flow through placement; the equivalence proof of the placed netlist; the early sign-off of both grades on the placed DEF; the floorplan and scan check and the spare-cell check on the placed layout |
-| `make synth` | the netlist of release 2.1's RTL at 909 ps in `build/synth/` |
-| `make views` | release 2.1's layout, every stage to the final database, GDS, netlist, SPEF, LEF, Liberty of each mode at SS and FF, and the SDC of each mode for each grade in `build/pd/` |
-| `make eco-final` | the patched sources (`make eco-src`), their synthesis, and the change on release 2.1's final database with the flow's final stage and views, in `build/eco/` |
-| `make eco-checks` | the project's checks on the changed layout with its used spares, their failing demonstrations and the shift group check of the patched RTL |
-| `make eco-report-paths` | slack before and after the change at every endpoint whose paths it loads or creates |
-| `make checks` | the project's checks on release 2.1's final layout, the spare-cell check and its bad layouts among them |
-| `make report-clocks` | clock insertion and slack by path class at SS and FF (`REPORT_GRADE=_1200` for the 1.2 GHz constraints); `make eco-report-clocks` on the changed layout |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutant and planted-fault checks at 1.1 GHz, and its lock, design and bench checks at 1.2 GHz; the shift group check of the RTL; synthesis; the flow through placement; the equivalence proof of the placed netlist; the early sign-off of both grades on the placed DEF; the floorplan and scan check and the spare-cell check on the placed layout |
+| `make synth` | the netlist of the RTL at 909 ps in `build/synth/` |
+| `make views` | the layout, every stage to the final database, GDS, netlist, SPEF, LEF, Liberty of each mode at SS and FF, and the SDC of each mode for each grade in `build/pd/` |
+| `make checks` | the project's checks on the final layout, the spare-cell check and its bad layouts among them |
+| `make report-clocks` | clock insertion and slack by path class at SS and FF (`REPORT_GRADE=_1200` for the 1.2 GHz constraints) |
 | `make report-endpoints` | setup endpoints under `REPORT_THRESHOLD` ps by class, on the stage `REPORT_STAGE` |
 | `make report-macro-paths` | register-file paths at both grades, with the what-if of a slow macro |
-| `make signoff` | builds release 2.1's layout and the change on it, runs the whole sign-off of the changed layout at 1.1 GHz then at 1.2 GHz, each with its two power variants, then the change's project checks and the hand-off set in `build/handoff/`; `SIGNOFF_FLAGS=--release` gives the release run |
-| `make handoff` | release 2.1's hand-off set; `make eco-handoff` release 2.2's, from the change, with the spare list's used column (GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, spare list, SDC of each mode for each grade, power of each grade, manifest); both read the power runs' reports of `make signoff` |
+| `make signoff` | builds the layout, runs the whole sign-off at 1.1 GHz then at 1.2 GHz, each with its two power variants, then the project's checks, the shift group check and the hand-off set in `build/handoff/`; `SIGNOFF_FLAGS=--release` gives the release run |
+| `make handoff` | the hand-off set (GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, spare list, SDC of each mode for each grade, power of each grade, manifest); it reads the power runs' reports of `make signoff` |
 | `make model` | the Murphi models (outside CI) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-## Building releases 1.0 to 2.1
+## Building releases 1.0 to 2.2
 
 Each release is built from its own commit: release 1.0 from tag v1.0 (commit 27d8b7b),
-release 1.1 from tag v1.1 (commit 82e162f), release 2.0 from tag v2.0 (commit 00282e6) and
-release 2.1 from tag v2.1 (commit df15018). After `git checkout v2.1`, `make signoff`
+release 1.1 from tag v1.1 (commit 82e162f), release 2.0 from tag v2.0 (commit 00282e6),
+release 2.1 from tag v2.1 (commit df15018) and release 2.2 from tag v2.2 (commit 6a1a53a).
+After `git checkout v2.2`, `make signoff` builds pd-09 from release 2.1's sources, applies
+the metal-only change to it (`make eco-final`) and signs off the changed layout at both
+grades with `signoff/knysna_bin_eco.toml` and `knysna_bin_1200_eco.toml`, with its project
+checks and hand-off set. After `git checkout v2.1`, `make signoff`
 builds pd-09 and signs it off at both grades; on this commit `make views` builds the same
 layout (final DEF bd0feb83), and `signoff/knysna_bin.toml` and `knysna_bin_1200.toml` sign it
 off. After `git checkout v2.0` it builds release 2.0's layout pd-07, without spare cells.
