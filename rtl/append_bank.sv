@@ -156,6 +156,7 @@ module append_bank
   entry_t head_entry_next;
   entry_t second_entry;
   entry_t new_entry;
+  entry_t pushed_entry;
   logic push;
   logic pop;
   logic [6:0] queued_next;
@@ -164,9 +165,9 @@ module append_bank
 
   always_comb begin
     if (pop) begin
-      head_entry_next = (queued > 7'd1) ? second_entry : new_entry;
+      head_entry_next = (queued > 7'd1) ? second_entry : pushed_entry;
     end else begin
-      head_entry_next = holds_entry ? head_entry : new_entry;
+      head_entry_next = holds_entry ? head_entry : pushed_entry;
     end
   end
 
@@ -177,6 +178,10 @@ module append_bank
   assign new_entry.word = selected_word;
   assign new_entry.bin = select;
   assign new_entry.count_less_one = draining ? (selected_fill - 2'd1) : 2'd3;
+
+  // The entries and the head register take the new entry through this, which holds still unless a batch
+  // goes into the queue, so that their inputs do not follow every hit. Neither reads it in another cycle.
+  assign pushed_entry = push ? new_entry : '0;
 
   assign flush_valid = holds_entry;
   assign flush_bin = head_entry.bin;
@@ -280,6 +285,23 @@ module append_bank
     free_words <= reset ? FREE_AT_CLEAR : (clear ? FREE_AT_CLEAR : free_words_next);
   end
 
+  // TABLE AND QUEUE CLOCK
+  // Each shift group's bin and entry gates hang below a gate of that group that opens only in a cycle
+  // that can write a bin or an entry, so that the tree to those 136 gates is still in the others. Its
+  // enable comes from registers, because this gate is clocked earlier than the gates below it.
+  logic [3:0] table_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_table
+    clock_gate u_cg_table (
+      .clk(clk),
+      .enable(clear | hit_valid | draining),
+      .reset(reset),
+      .scan_en(scan_en),
+      .test_enable(shift_enable[g]),
+      .gated_clk(table_clk[g])
+    );
+  end
+
   // BIN TABLES
   for (genvar a = 0; a < BINS; a++) begin : g_bin
     logic bin_clk;
@@ -305,7 +327,7 @@ module append_bank
     end
 
     clock_gate u_cg_bin (
-      .clk(clk),
+      .clk(table_clk[a % 4]),
       .enable(bin_load),
       .reset(reset),
       .scan_en(scan_en),
@@ -328,7 +350,7 @@ module append_bank
     entry_t entry;
 
     clock_gate u_cg_entry (
-      .clk(clk),
+      .clk(table_clk[(i + 1) % 4]),
       .enable(push & (tail == 6'(i))),
       .reset(reset),
       .scan_en(scan_en),
@@ -337,7 +359,7 @@ module append_bank
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= reset ? '0 : new_entry;
+      entry <= reset ? '0 : pushed_entry;
     end
 
     assign queue[i] = entry;
