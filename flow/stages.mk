@@ -170,7 +170,7 @@ check-spares-faults: $(PD_DIR)/8_final.odb
 # All checks run, each to its end, and the target fails if any of them did.
 checks:
 	@failed=0; \
-	for check in $(LAYOUT_CHECKS) spares-faults reset-x scan-shift; do \
+	for check in $(LAYOUT_CHECKS) spares-faults reset-x scan-shift mean-arrival-faults; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=$$((failed + 1)); \
 	done; \
 	echo "project checks: $$failed failed"; \

@@ -90,3 +90,30 @@ check-floorplan-final:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(PD_DIR)/8_final.odb USED_SPARES=$(USED_SPARES) $(PIN) \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_final.log)
+
+# MEAN CLOCK ARRIVAL
+# The clock and slack report of the final layout, written into the check's own folder, gives the mean gclk
+# arrival at the flops at SS and FF.
+MEAN_ARRIVAL_DIR = $(CHECK_DIR)/mean_arrival
+
+.PHONY: check-mean-arrival check-mean-arrival-faults
+check-mean-arrival: $(PD_DIR)/8_final.odb
+	@mkdir -p $(MEAN_ARRIVAL_DIR)
+	@CHECK_DB=$(PD_DIR)/8_final.odb REPORT_DIR=$(abspath $(MEAN_ARRIVAL_DIR)) $(PIN) \
+	  $(call run_layout,scripts/report_clocks.tcl,$(MEAN_ARRIVAL_DIR)/report_clocks.log) > /dev/null \
+	  || { echo "FAIL mean_arrival: cannot run: the clock report failed, see $(MEAN_ARRIVAL_DIR)/report_clocks.log"; exit 2; }
+	$(PYTHON) scripts/check_mean_arrival.py --report $(MEAN_ARRIVAL_DIR)/clocks.json
+
+# The check must fail on copies of that report with the flops' mean moved by a buffer level (28 ps) at SS,
+# and by 6 ps at FF alone.
+check-mean-arrival-faults: check-mean-arrival
+	@missed=0; \
+	for fault in SS:28 FF:-6; do \
+	  corner=$${fault%:*}; shift=$${fault#*:}; bad=$(MEAN_ARRIVAL_DIR)/moved_$${corner}.json; \
+	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); [x.update(mean_ps=x["mean_ps"] + float(sys.argv[3])) for x in r["insertion"] if x["corner"] == sys.argv[2] and x["mode"] == "func" and x["clock"] == "gclk" and x["sinks"] == "flops"]; json.dump(r, open(sys.argv[4], "w"), indent=1)' \
+	    $(MEAN_ARRIVAL_DIR)/clocks.json $$corner $$shift $$bad; \
+	  status=0; $(PYTHON) scripts/check_mean_arrival.py --report $$bad > $$bad.out || status=$$?; \
+	  $(call expect_fail,mean moved $$shift ps at $$corner,$$bad.out,$$status,off at $$corner); \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "PASS mean_arrival_faults: the mean arrival check failed on both moved reports"; \
+	else echo "FAIL mean_arrival_faults: the mean arrival check missed $$missed of 2 moved reports"; exit 1; fi
