@@ -61,7 +61,7 @@ export PD_SDC_SHIFT := $(abspath $(LAYOUT_SDC_SHIFT))
 include flow/stages.mk
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/pdn.tcl flow/spares.tcl $(LAYOUT_SDC)
-PLACE_INPUTS := flow/place.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl $(LAYOUT_SDC)
+PLACE_INPUTS := flow/place.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/synchronizers.tcl $(LAYOUT_SDC)
 PLACED := $(PD_DIR)/4_placed
 
 # The layout's stamps live in PD_DIR, so that each layout folder keeps its own.

@@ -25,6 +25,12 @@ stitch_scan_chains $pd_dir/scan_chains.txt
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $density -skip_initial_place
 
+# SYNCHRONIZER STAGES
+# Both stages of every synchronizer are fixed side by side once the timing-driven placement has put the
+# logic that they serve. The spare groups beside the crossings come after them, so that they take room
+# beside the pair rather than on it, and legalization and every later stage place around the pair.
+source $flow_dir/synchronizers.tcl
+
 # SPARE CELLS BESIDE THE CLOCK-CROSSING LOGIC
 # These groups follow the logic that they serve, which moves by tens of microns in the timing-driven
 # placement, so they are placed after it; legalization then moves the few cells that they cover.
