@@ -120,7 +120,7 @@ layout-views: $(VIEWS) $(GRADE_SDCS)
 
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and fails the target on a miss or when it cannot run.
-LAYOUT_CHECKS := clock-tree slvt hold-buffers utilization shift-timing spares
+LAYOUT_CHECKS := clock-tree slvt hold-buffers utilization shift-timing spares synchronizers
 .PHONY: $(LAYOUT_CHECKS:%=check-%) check-reset-x check-scan-shift checks
 
 $(LAYOUT_CHECKS:%=check-%): check-%: $(PD_DIR)/8_final.odb
@@ -167,10 +167,39 @@ check-spares-faults: $(PD_DIR)/8_final.odb
 	if [ $$missed -eq 0 ]; then echo "PASS spares_faults: the spare-cell check failed on all 4 bad layouts"; \
 	else echo "FAIL spares_faults: the spare-cell check did not fail on $$missed of 4 bad layouts"; exit 1; fi
 
+# The synchronizer check must fail on a copy of the final layout with one second stage moved 20 um, and
+# name that pair in its verdict.
+SYNC_FAULTS_DIR = $(CHECK_DIR)/synchronizers_faults
+
+.PHONY: check-synchronizers-faults
+check-synchronizers-faults: $(PD_DIR)/8_final.odb
+	@mkdir -p $(SYNC_FAULTS_DIR)
+	@status=0; \
+	CHECK_DB=$(PD_DIR)/8_final.odb BAD_DB=$(abspath $(SYNC_FAULTS_DIR))/moved.odb $(PIN) \
+	  $(call run_layout,tests/cases/synchronizers/bad_layout.tcl,$(SYNC_FAULTS_DIR)/moved.make.log) \
+	  > $(SYNC_FAULTS_DIR)/moved.make.out 2>&1 || status=$$?; \
+	pair=$$(sed -n 's/^bad layout: \([^ ]*\) moved .*/\1/p' $(SYNC_FAULTS_DIR)/moved.make.out); \
+	if [ $$status -ne 0 ] || [ -z "$$pair" ]; then \
+	  tail -2 $(SYNC_FAULTS_DIR)/moved.make.out; \
+	  echo "FAIL synchronizers_faults: cannot run: the bad layout was not built"; exit 2; \
+	fi; \
+	grep '^bad layout:' $(SYNC_FAULTS_DIR)/moved.make.out | sed 's/^/  /'; \
+	status=0; \
+	CHECK_DB=$(SYNC_FAULTS_DIR)/moved.odb $(PIN) \
+	  $(call run_layout,scripts/check_synchronizers.tcl,$(SYNC_FAULTS_DIR)/moved.log) \
+	  > $(SYNC_FAULTS_DIR)/moved.out || status=$$?; \
+	grep -E '^(PASS|FAIL) synchronizers' $(SYNC_FAULTS_DIR)/moved.out | sed 's/^/  moved: /'; \
+	if [ $$status -eq 1 ] && grep '^FAIL synchronizers:' $(SYNC_FAULTS_DIR)/moved.out | grep -q -F -e "$$pair "; then \
+	  echo "PASS synchronizers_faults: the synchronizer check failed on $$pair with its second stage moved 20 um"; \
+	else \
+	  echo "FAIL synchronizers_faults: the synchronizer check exited $$status on $$pair with its second stage moved 20 um, expected 1 naming it"; \
+	  exit 1; \
+	fi
+
 # All checks run, each to its end, and the target fails if any of them did.
 checks:
 	@failed=0; \
-	for check in $(LAYOUT_CHECKS) spares-faults reset-x scan-shift; do \
+	for check in $(LAYOUT_CHECKS) spares-faults synchronizers-faults reset-x scan-shift; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=$$((failed + 1)); \
 	done; \
 	echo "project checks: $$failed failed"; \
