@@ -19,6 +19,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 include tools/tools.mk
 
+# The layout scripts take their thread count from the environment, so that THREADS pins it too.
+export PD_THREADS := $(THREADS)
+
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs and
 # settings are hashed into a stamp, which is rewritten only when the hash differs.

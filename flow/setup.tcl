@@ -81,8 +81,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 source $flow_dir/vt_swap.tcl
 
 # HOOKS
-# Hold repair that mends only the ends under the margin. A file named by LAYOUT_HOOKS may give the
-# router's own form of it.
+# Hold repair of the ends whose hold slack is under the margin, in OpenROAD's plain form. The layout
+# tool in use also pads ends that meet the margin narrowly under this form (tools/README.rst), so the file
+# that LAYOUT_HOOKS names replaces it with that tool's form that mends only the ends under the margin.
 proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin
 }
