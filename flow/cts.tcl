@@ -53,6 +53,34 @@ foreach clock {gclk cfg_clk} {
   dict set clock_muxes $clock $mux
   puts "[$mux getName] moved to the middle of $count registers of $clock"
 }
+
+# GATES ABOVE GATES
+# A clock gate that clocks only other clock gates moves to the middle of them. The placer puts it by its
+# enable logic, 20 to 44 um from them, and the tree built below it from there came about 5 ps later and
+# left more hold to mend.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set gates [lmap load $loads {expr {[$load findITerm GCLK] ne "NULL" ? $load : [continue]}}]
+  if {[llength $loads] == 0 || [llength $gates] < [llength $loads]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "$moved_gates clock gates that clock only gates moved to the middle of them"
 detailed_placement
 
 # TEST CLOCK
