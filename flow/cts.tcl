@@ -112,6 +112,19 @@ if {$tclk_loads > 2} {
 
 report_cts
 
+# ROOT MULTIPLEXER
+# The table gates put a second clock gate on the way to 77% of the flops, and the tree came 8.7 ps at SS
+# after the mean arrival that the integration notes publish (pd-11). The gclk multiplexer lies on the way
+# to every flop, so it takes the SLVT flavour: that moves every flop 6.3 ps earlier at SS in a trial tree
+# and changes no skew. It is the only clock cell of that flavour.
+set gclk_mux [$block findInst u_gclk_mux.u_and_or]
+if {$gclk_mux eq "NULL"} {
+  error "the gclk multiplexer u_gclk_mux.u_and_or is missing"
+}
+set mux_master [regsub {_ASAP7_75t_(R|L)$} [[$gclk_mux getMaster] getName] _ASAP7_75t_SL]
+$gclk_mux swapMaster [[ord::get_db] findMaster $mux_master]
+puts "[$gclk_mux getName] is now $mux_master"
+
 # TREE ROOTS BESIDE THEIR MULTIPLEXERS
 # The builder places a tree's root buffer at the centre of its first branches, which put the gclk one 30 um
 # from its multiplexer. The multiplexer's AO22 gate then drove that wire with 46 ps of slew, and every
