@@ -466,3 +466,79 @@ budgets. The plan was fixed for each row below, and no target was eased.
      - The frozen table starts from release 2.1's final DEF.
      - the sign-off's frozen check of both grades on the changed layout (signoff-13,
        12 of 12 items, 0 changes outside the flag's spare clock gate and flop)
+
+Review of the power recovery
+============================
+
+Release 3.0 is a new base layer that is to draw 15% less cell power at both grades. The
+plan's section for it was reviewed against the requirements, the whole plan, release 2.2 as
+landed (the clock gate wrapper, append banks, fine tester and flush writer, the interface and
+integration notes, the records trial-01, pd-09, eco-02 and signoff-13, the sign-off
+configurations) and the sign-off command's help, looking for what breaks in operation, at the
+limits and mode changes, and against the budgets. The plan was fixed for each row, and no
+target was eased. A row's cover names the run or check that covers it on this commit; rows
+whose cover is still to come say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A target of 10% of ``power_mw`` over the whole run falls mostly on the register
+       files' typical-only view, which charges every clock edge (32.9 of 41.86 mW), and
+       splitting their clock gate by port would meet it with no real saving. The whole
+       run also counts reset, set-up and the drain.
+     - high
+     - The target is on cell power (``power_mw`` less ``macro_power_mw``) over the
+       workload window in both grades' main configurations, 15% under release 2.2 measured
+       first with the same settings. The register files and any macro gate split are
+       reported apart as estimates, and a macro gate keeps its test enable at 0.
+     - power-01 (release 2.2: 14.898 and 16.183 mW); pd-10 (11.423 and 12.390 mW); the
+       cell-power goals of both grades' configurations, still to be added with the layout
+       of the release; no macro gate was split
+   * - P2
+     - Gating by true enables puts the flush writer's grant (``flush_take``) on clock-gate
+       enables across the die, which failed by 78.5 ps at 909 ps in trial-01, and moving
+       gates toward the root clocks them earlier still.
+     - high
+     - Registers whose true enable holds the grant or the bank decision keep their gates.
+       Every new or moved gate enable is listed with its slack at 833 ps at SS from a
+       placed trial, and one under +45 ps is dropped.
+     - power-01 (the bank control and free-word gates kept); the table gates' enables come
+       from registers (``clear``, ``hit_valid``, ``draining``); their slack list is still to
+       be recorded with the layout of the release
+   * - P3
+     - With the testbench locked, a power enable held open changes no output and its
+       mutant survives, and the score is at its bar. The saturation run's preload depends
+       on the pass clear.
+     - high
+     - Mutants run with the locked testbench after each RTL change and before its layout.
+       A survivor that changes an output is listed as pending with its better test; one
+       that changes no output is shown equivalent or argued. No measure is withdrawn and
+       no draw changed for a mutant. The pass clear stays as it is.
+     - the mutant run on commit dbe885f (pd-10): 25 of 30, one bench gap pending with its
+       better test (``tests/README.rst``); the pass clear unchanged; the saturation run
+       passes
+   * - P4
+     - Utilization stands 0.02 points under the top of its band, and operand isolation of
+       the lanes' edge bits costs 84 to 202 um2 and is itself a gate on the edge-equation
+       fan-out.
+     - medium
+     - No operand isolation on the lanes or the edge fan-out. Each measure has an area
+       estimate, and a recovery-and-repair trial on pd-09 measures what downsizing frees.
+     - power-01; the utilization check (pd-10 55.03% and pd-11 54.35%, both over the band,
+       so the release's layout is still to come)
+   * - P5
+     - The neighbours balance to the published mean gclk arrival (260.4 ps at SS, 157.9 ps
+       at FF). A buffer level moves it by about 28 ps, and the port checks re-reference to
+       the block's own mean, so nothing would catch it.
+     - medium
+     - The mean arrival is held within 5 ps of the published figures as a target of the
+       project's own check.
+     - ``make check-mean-arrival`` and its failing demonstration; pd-10 (+27.0 ps) and
+       pd-11 (+8.7 ps) failed it, trial-04 and the multiplexer's flavour are the fix
