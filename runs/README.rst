@@ -42,6 +42,11 @@ signoff-12  2026-12-21  release 2.1         +25.0     0         +3.2          0 
 eco-02      2026-12-21  metal-only ECO      +21.2     0         +9.9          0         0      pd-09, 16 spares used, 37 nets, 0 cells
 signoff-13  2026-12-21  sign-off (whole)    +25.0     0         +3.2          0         0      eco-02: PASS at both (+97.8 at 909)
 signoff-14  2026-12-21  release 2.2         +25.0     0         +3.2          0         0      eco-02 clean, --release: PASS at both
+power-01    2026-12-21  power of eco-02     -         -         -             -         -      cell power 14.898 / 16.183 mW
+pd-10       2026-12-21  final and views     +8.5      0         +5.8          0         0      15,020 (55.03%), 11.423 mW, mean +27
+trial-04    2026-12-21  clock tree trials   -         -         -             -         -      table gates moved: 4.7 ps earlier
+pd-11       2026-12-21  final and views     +16.5     0         +6.5          0         0      14,833 (54.35%), mean +8.7 ps at SS
+pd-12       2026-12-21  final and views     +17.5     0         +7.4          0         0      14,936 (54.72%), 11.385 mW, mean +2.5
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -63,3 +68,11 @@ worst over the endpoints that the change loads or creates, at 833 ps, and its ho
 of those at FF, with the table in ``eco-02.paths.csv``), signoff-13 its whole sign-off at
 both grades, and signoff-14 the release run of 2.2 at commit 6a1a53a (tag v2.2). The hold column of the signoff rows is the sign-off command's; in shift it times no
 scan flop, and the project's shift timing check gives +3.1 ps there on pd-09.
+
+power-01 measured release 2.2's cell power at both grades with the main configurations' settings,
+split it by kind and unit and sized the measures of release 3.0 (``power-01.rst``). pd-10, pd-11 and
+pd-12 are the first layouts of the sources with the table gates and the held queue data; pd-10 has its
+own record, and pd-11 and pd-12 share ``pd-11.rst``. trial-04 holds the clock tree trials between
+pd-10 and pd-11. Their slack and hold are the layout tool's figures after the ECO stage at 833 ps, and
+their area column gives the utilization check's cell area with the macros and the cell power at
+1.1 GHz where it was measured.

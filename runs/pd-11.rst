@@ -67,3 +67,23 @@ the scan links and logic between branches of the two-level tree, and buffers of 
 which in pd-12 also kept fewer SLVT cells (115 against 400) than pd-09. The band's top is 14,739 um2 of
 the core, so pd-12 is 197 um2 over. The power recovery's own trial on pd-09 freed 1.2 um2 (power-01),
 so it will not cover this. This is open for the next layout.
+
+Table gate enables
+==================
+
+Every new gate enable with its setup slack at 833 ps at SS, from ``scripts/report_endpoints.tcl``
+(``REPORT_THRESHOLD=1000``) on pd-12's placed database (placement parasitics, ideal clocks) and on its
+final database (extracted, propagated clocks, where a table gate is clocked earlier than the
+gates below it). ``runs/pd-12.gate_enables.csv`` lists the 32, written from those two listings with
+grep and awk:
+
+=================  ===================  ===================
+Stage              Worst                Best
+=================  ===================  ===================
+placed (pd-12)     +269.9 ps (bank 2)   +443.7 ps
+final (pd-12)      +83.4 ps (bank 6)    +229.1 ps
+=================  ===================  ===================
+
+The worst path of each starts at the domain reset (``u_reset_hold.holding``), which the clock gate
+wrapper ORs into every enable. None is under +45 ps, so no gate was dropped. No gate was moved or
+merged, and the bin and entry gates keep their enables.

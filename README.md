@@ -13,7 +13,7 @@ cells for changes made in metal alone, and release 2.2 was the first such change
 This commit is not a release. Its sources take release 2.2's change in as ordinary RTL and
 build a new base layer for release 3.0, which is to draw 15% less cell power at both grades;
 that layout is not signed off yet (see Toward release 3.0). The picture and the targets table
-below are those of release 2.2, tag v2.2.
+of release 2.2 below come from tag v2.2.
 
 <img src="doc/layout.png" width="420" alt="Routed layout of knysna_bin">
 
@@ -26,20 +26,58 @@ third. The front end fills the west third and the flush writer the east third.
 ## Toward release 3.0
 
 Release 3.0 is to be a new base layer of the same block, with the same outline, pins,
-macros, power grid and layers, and the same limits at both grades. On this commit:
+macros, power grid and layers and the same limits at both grades, that draws 15% less cell
+power than release 2.2. It is not reached on this commit: the layout pd-12 meets the power
+target with room, the mean clock arrival and the synchronizer placement, but its cells fill
+54.72% of the core against a band of 53% plus or minus one point, and its whole sign-off is
+recorded below. The targets table further down is release 2.2's.
 
-- `rtl/` and `tb/` hold release 2.2's change. The saturation flag is an ordinary register
-  behind its own clock gate on shift group 3's test enable, a scan flop of that group, and
-  the testbench is release 2.2's patched testbench, with the run `test=saturation` in both
-  grades' bench lists. The five planted faults of the flag patch `rtl/` (`tests/faults/`).
-- Release 2.2's patches, layout script, ECO configurations and make targets have left
-  `make`; they stay at tag v2.2, which builds release 2.2 as before (Building releases 1.0
-  to 2.2). The project's checks keep their list of used spares for a later metal-only change.
-- Both grades' main configurations judge power over the workload window alone
-  (`workload_start_ns` to `workload_end_ns`), as the drop check's variants do, and the power
-  variants take that window from them.
+| Figure | Target | Release 2.2 (eco-02) | pd-12 | Run |
+|---|---|---|---|---|
+| Cell power at 1.1 GHz (estimate basis below) | at most 12.663 mW | 14.898 mW | 11.385 mW (-23.6%) | power-01, pd-12 power runs |
+| Cell power at 1.2 GHz | at most 13.755 mW | 16.183 mW | 12.349 mW (-23.7%) | power-01, pd-12 power runs |
+| Mean gclk arrival at the flops, SS / FF | 260.4 / 157.9 ps within 5 | 260.4 / 157.9 ps | 262.9 / 159.4 ps | mean arrival check |
+| Synchronizer stages, farthest pair | under 5 um | 55.8 um | 0.27 um | synchronizer check |
+| gclk insertion / skew at SS | 350 / 80 ps | 298.5 / 38.8 ps | 302.8 / 47.7 ps | clock tree check |
+| Utilization | 53% within 1 | 53.98% | **54.72%** | utilization check |
+| Hold buffers | under 8% | 3.68% | 4.32% | hold buffer check |
 
-Nothing of release 3.0's layout is signed off on this commit.
+Cell power is the sign-off power check's `power_mw` less `macro_power_mw` at TT over the
+workload window; both grades' configurations hold it to 85% of release 2.2's. The register
+files' power rests on their typical-only view and is reported apart, as an estimate, and
+counts toward no target.
+
+What changed on this commit, and why:
+
+- The sources. `rtl/` and `tb/` hold release 2.2's change: the saturation flag is an ordinary
+  register behind its own clock gate on shift group 3's test enable, and the testbench is
+  release 2.2's patched testbench, with the run `test=saturation` in both grades' bench lists.
+  The five planted faults of the flag patch `rtl/` (`tests/faults/`). Release 2.2's patches,
+  layout script, ECO configurations and make targets stay at tag v2.2.
+- The measures, from the breakdown of release 2.2's cell power (`runs/power-01.rst`). 63% of
+  it is in the append banks, and 3.3 mW of the 5.1 mW of clock buffers feeds the banks' 1,088
+  bin and entry gates, which are open in under 0.4% of cycles. Each bank now has a clock gate
+  per shift group above those gates, enabled by `clear`, `hit_valid` or `draining`, all
+  registers; and the queue entries and head register take the new entry only on a push, so
+  their inputs no longer follow every hit. pd-10 measured 2.15 mW and 1.32 mW for the two at
+  1.1 GHz (`runs/pd-10.rst`).
+- The clock tree. The second clock gate put the flops 27 ps after the published mean
+  arrival. The flow now moves a clock gate that clocks only gates to the middle of them before
+  the tree, and the gclk multiplexer, on the way to every flop, takes the SLVT flavour
+  (`runs/trial-04.rst`, `runs/pd-11.rst`). The project's mean arrival check holds the flops'
+  mean within 5 ps of 260.4 ps at SS and 157.9 ps at FF.
+- The synchronizers. Both stages of each of the five synchronizers are fixed side by side
+  after the timing-driven placement (`flow/synchronizers.tcl`), and the project's
+  synchronizer check measures every pair. On release 2.1's layout it fails at
+  `u_cfg_port.u_sync.g_bit[1]`, 55.8 um apart.
+- Power is judged over the workload window in both grades' main configurations, as the drop
+  check's variants do.
+
+Open on this commit: utilization (201 um2 over pd-09, most of it repair and hold buffers;
+`runs/pd-11.rst`); the power recovery stage after routing, whose trial on pd-09 freed about
+1 um2 (`runs/power-01.rst`); the mutant draw of the new sources, 25 of 30 against a bar of 26,
+whose bench gap is pending with its better test (`tests/README.rst`); the table gates' enable
+slacks from a placed trial; the whole sign-off of the release's layout and the release run.
 
 ## Release 2.2
 
