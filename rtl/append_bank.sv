@@ -288,7 +288,9 @@ module append_bank
   // TABLE AND QUEUE CLOCK
   // Each shift group's bin and entry gates hang below a gate of that group that opens only in a cycle
   // that can write a bin or an entry, so that the tree to those 136 gates is still in the others. Its
-  // enable comes from registers, because this gate is clocked earlier than the gates below it.
+  // enable comes from registers, because this gate is clocked earlier than the gates below it. In shift
+  // it stays open and the gates below it pick the group: clocked that much earlier, it would take the
+  // shift phase's enable of another edge than they do.
   logic [3:0] table_clk;
 
   for (genvar g = 0; g < 4; g++) begin : g_table
@@ -297,7 +299,7 @@ module append_bank
       .enable(clear | hit_valid | draining),
       .reset(reset),
       .scan_en(scan_en),
-      .test_enable(shift_enable[g]),
+      .test_enable(scan_en),
       .gated_clk(table_clk[g])
     );
   end

@@ -19,7 +19,9 @@ FILL_EDGES = 8
 LOW_EDGE = FILL_EDGES + 1
 EDGES = LOW_EDGE + 8
 MAX_STATE_BITS = 6
-HELD = "0" * (GROUPS + 1)
+CALIBRATION_STEPS = GROUPS + 2      # no enable, each enable alone, then scan_en alone
+HELD = "0" * CALIBRATION_STEPS
+OPEN_IN_SHIFT = "0" * (GROUPS + 1) + "1"
 
 
 def strip_comments(text):
@@ -86,6 +88,10 @@ def bench(top, instance, net, registers, state, macros):
         calibration += [f"    force dut.{net} = {GROUPS}'b{value:0{GROUPS}b};",
                         f"    #10 shift_groups_pkg::calibration_step = {step};",
                         "    #10;"]
+    calibration += [f"    force dut.{net} = {GROUPS}'b{0:0{GROUPS}b};",
+                    "    scan_en = 1'b1;",
+                    f"    #10 shift_groups_pkg::calibration_step = {GROUPS + 1};",
+                    "    #10 scan_en = 1'b0;"]
     binds = "\n".join(f"bind {macro} shift_groups_macro macro_marker ();" for macro in macros)
     return f"""`timescale 1ps/1ps
 
@@ -100,7 +106,7 @@ module shift_groups_probe (
   input logic test_enable
 );
 
-  logic [{GROUPS}:0] follows = 'x;
+  logic [{GROUPS + 1}:0] follows = 'x;
   logic [{EDGES}:0] pulses = '0;
 
   always @(shift_groups_pkg::calibration_step) begin
@@ -183,8 +189,8 @@ module shift_groups_tb;
   end
 
   // CALIBRATION
-  // No enable, then each alone, tells which enable every gate's test enable follows. The enables are
-  // recomputed when scan_en rises, after the release.
+  // No enable, then each alone, then scan_en with no enable, tells which enable every gate's test enable
+  // follows. The enables are recomputed when scan_en rises, after the release.
   initial begin
     #200;
 {chr(10).join(calibration)}
@@ -284,14 +290,17 @@ def describe(pulsed, members, held):
     return "+".join(parts) or "-"
 
 
-def check_edges(gates, members, held, enables, edges):
+def check_edges(gates, members, held, opened, enables, edges):
     """The group that each edge shifts (None where it is not exactly one group), a label for each edge, and
-    the misses found."""
+    the misses found. A gate open in shift must pulse on every edge and counts in no group."""
     shifted = []
     labels = []
     misses = []
     for n in edges:
-        pulsed = {path for path, (_, pulses) in gates.items() if pulses[n] == "1"}
+        closed = sorted(path for path in opened if gates[path][1][n] != "1")
+        if closed:
+            misses.append(f"edge {n}: {len(closed)} gates open in shift do not pulse ({closed[0]})")
+        pulsed = {path for path, (_, pulses) in gates.items() if pulses[n] == "1" and path not in opened}
         exact = [group for group in range(GROUPS) if pulsed == members[group]]
         shifted.append(exact[0] if exact else None)
         labels.append(describe(pulsed, members, held))
@@ -353,12 +362,19 @@ if unused:
 
 # GROUPS
 # A gate belongs to the group whose enable alone raises its test enable. A gate that follows no enable
-# may only clock a macro, which holds no scan flop.
-followed = ["".join("1" if step == group + 1 else "0" for step in range(GROUPS + 1)) for group in range(GROUPS)]
+# may only clock a macro, which holds no scan flop. A gate whose test enable is scan_en is open in shift,
+# and the gates below it pick the group; the scan shift check on the final netlist counts the flops that
+# each edge clocks.
+followed = ["".join("1" if step == group + 1 else "0" for step in range(CALIBRATION_STEPS))
+            for group in range(GROUPS)]
 members = [set() for _ in range(GROUPS)]
 held = set()
+opened = set()
 structure = []
 for path, (follows, _) in sorted(gates.items()):
+    if follows == OPEN_IN_SHIFT:
+        opened.add(path)
+        continue
     if follows == HELD:
         held.add(path)
         if path.rsplit(".", 1)[0] not in macro_scopes:
@@ -382,8 +398,9 @@ restart_edges = range(LOW_EDGE + 1, EDGES + 1)
 expected = [n % GROUPS for n in range(len(restart_edges))]
 failed_states = 0
 for state, (state_gates, _, enables) in enumerate(runs):
-    fill, fill_labels, misses = check_edges(state_gates, members, held, enables, fill_edges)
-    restart, restart_labels, restart_misses = check_edges(state_gates, members, held, enables, restart_edges)
+    fill, fill_labels, misses = check_edges(state_gates, members, held, opened, enables, fill_edges)
+    restart, restart_labels, restart_misses = check_edges(state_gates, members, held, opened, enables,
+                                                          restart_edges)
     misses += restart_misses
     early = [path for path, (_, pulses) in state_gates.items() if pulses[0] == "1"]
     if early:
@@ -409,7 +426,7 @@ sizes = "/".join(str(len(group)) for group in members)
 shown = rtl.relative_to(ROOT) if rtl.is_relative_to(ROOT) else rtl
 summary = (f"{shown}, {len(runs)} start states of "
            f"{instance} ({', '.join(name for name, _ in registers)}), {len(gates)} clock gates "
-           f"(groups {sizes}, {len(held)} held)")
+           f"(groups {sizes}, {len(held)} held, {len(opened)} open in shift)")
 if passed:
     print(f"PASS shift_groups: {summary}, exactly one group on every edge in order, group 0 first after scan_en low")
 else:
