@@ -125,7 +125,42 @@ plan requires. The walker, intake and crossbar registers load new data on 70% of
 Recovery-and-repair trial on pd-09
 ==================================
 
-(See below; figures from the trial's own record.)
+Before any RTL change, a scratch stage after pd-09's ECO stage (started from its ``7_eco.odb``,
+release 2.1's scripts from tag v2.2, 4 threads) recovered power above a margin of +45 ps at 833 ps at SS
+and repaired timing again. The margin is the plan's: a clock-gate enable under +45 ps has no room for a
+new gate, and a metal-only fix costs about 45 ps; the 27 ps setup uncertainty is inside the slack. Cells
+that the threshold swaps keep (flops, clock gates, clock cells, hold cells, drivers of register-file
+inputs) and every cell with less than the margin kept their size and flavour (28,997 kept, 34,590
+free), and a guard took back changes until no endpoint fell under the margin.
+
+The layout tool's own ``repair_timing -recover_power`` changed no cell on this database, tried nine ways
+(margins of 45 and 10 ps and none, percent 50 and 100, several of its options, placement parasitics):
+each run printed a setup-repair table, took every move back and left 0 cells resized. OpenROAD's
+``repair_timing -recover_power 100`` stood in for the sizing, in a session of its own on the design,
+and stopped after a few hundred cells; the stage then moved every free LVT or SLVT cell one flavour
+slower, repaired setup at 833 ps and at 909 ps, hold misses only, and routed the changed nets. The
+stage took 37 minutes, 30 of them in the sizing. It is not part of the flow on this commit.
+
+=======================================  ==========  ==========
+Figure                                   pd-09       Trial
+=======================================  ==========  ==========
+Cells changed                            -           3,645 (3,572 threshold only, 73 size)
+Cell area                                11,254.5    11,253.0 um2 (utilization 53.98% both)
+Setup at SS, 833 ps func / capture       +18.3 ps    +17.7 / +17.1 ps
+Setup at SS, 909 ps func / capture       +94.3 ps    +93.7 / +93.1 ps
+Hold at FF                               +3.1 ps     +3.1 ps
+Cell power at 1.1 GHz                    14.895 mW   14.869 mW (-0.17%)
+Cell power at 1.2 GHz                    16.180 mW   16.151 mW (-0.18%)
+=======================================  ==========  ==========
+
+(The power figures come from the sign-off power check on pd-09 and on the trial's final DEF with this
+commit's settings; pd-09 reads 0.003 mW under eco-02, which adds the flag's 16 spares.)
+
+Nearly all of the 0.026 mW is combinational; the cells' leakage at TT is 0.04 mW, so slower thresholds
+buy little, and recovery may not touch the clock cells and flops that hold 72% of the cells' power. It
+cost slack: endpoints under +60 ps at 833 ps rose from 864 to 1,199, and after the incremental route six
+ended under +45 ps (the worst ``u_tri_intake.skid[10]``, +65.0 to +42.6 ps). Recovery therefore sizes
+no measure, and the 15% has to come from the clock and the registers.
 
 Plan of measures
 ================
@@ -138,8 +173,8 @@ M1    a clock gate per shift group and bank above the  1.5 to 2.5    32 gates,  
       ``hit_valid`` or ``draining`` (registers)
 M2    queue entries and head register take the new     0.9 to 1.1    128 AND2,    1.10 + 0.24 mW in flops
       entry only in a cycle that pushes                mW            about 11 um2 whose inputs follow hits
-M3    power recovery after routing above a stated      from the      frees area   logic 4.1 mW, its
-      margin at 833 ps, then repair at both grades     trial                      sizes set at 833 ps
+M3    power recovery after routing above +45 ps at     0.03 mW       1.5 um2      logic 4.1 mW, its
+      833 ps, then repair at both grades               (trial)       freed        sizes set at 833 ps
 ====  ===============================================  ============  ===========  ========================
 
 Not taken, with the reason: the bank control and free-word gates (their enables hold the grant or the
