@@ -289,8 +289,8 @@ module append_bank
   // Each shift group's bin and entry gates hang below a gate of that group that opens only in a cycle
   // that can write a bin or an entry, so that the tree to those 136 gates is still in the others. Its
   // enable comes from registers, because this gate is clocked earlier than the gates below it. In shift
-  // it stays open and the gates below it pick the group: clocked that much earlier, it would take the
-  // shift phase's enable of another edge than they do.
+  // it stays open and the gates below it pick the group, because the layout gives each gate that clocks
+  // scan flops its group after placement, which need not be this gate's.
   logic [3:0] table_clk;
 
   for (genvar g = 0; g < 4; g++) begin : g_table
