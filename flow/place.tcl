@@ -18,7 +18,9 @@ proc save_stage {name} {
 # FIRST PLACEMENT AND SCAN
 # A quick wire-length placement orders the chains and spreads the shift
 # groups; the placement that follows is timing driven with the chains in.
-set density 0.60
+# The densest bank logic left two gcell edges of bank 3 over their capacity by a track each at the first
+# global route at 0.60 (pd-13), the same two with a routability-driven placement (pd-13b).
+set density 0.58
 global_placement -density $density
 stitch_scan_chains $pd_dir/scan_chains.txt
 

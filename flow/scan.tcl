@@ -123,9 +123,12 @@ proc repeater_root {net} {
 # Synthesis renames the shift enables, so each net that drives clock gate test
 # enables is matched to its group by the timer's logic values: with scan_en at 1
 # and the two-bit phase count held at g, only group g's enable is 1. Test enables
-# tied low (the macro gates) are left out. Returns a dict of net and group.
+# tied low (the macro gates) are left out, and so are those on scan_en itself, of
+# the gates that clock only gates and stay open in shift. Returns a dict of net
+# and group.
 proc shift_enable_nets {} {
   set block [ord::get_db_block]
+  set scan_en_net [[$block findBTerm scan_en] getNet]
   set nets {}
   set phase_outputs {}
   foreach inst [$block getInsts] {
@@ -138,6 +141,9 @@ proc shift_enable_nets {} {
         continue
       }
       set root [repeater_root $net]
+      if {$root eq $scan_en_net} {
+        continue
+      }
       set driver [driver_iterm $root]
       if {$driver eq "" || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
         dict set nets $root 1
