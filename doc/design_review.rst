@@ -510,8 +510,8 @@ whose cover is still to come say so.
        Every new or moved gate enable is listed with its slack at 833 ps at SS from a
        placed trial, and one under +45 ps is dropped.
      - power-01 (the bank control and free-word gates kept); the table gates' enables come
-       from registers (``clear``, ``hit_valid``, ``draining``); their slack list is still to
-       be recorded with the layout of the release
+       from registers (``clear``, ``hit_valid``, ``draining``), and all 32 have +83.4 ps or more
+       at 833 ps on pd-12's routed database (``runs/pd-12.gate_enables.csv``)
    * - P3
      - With the testbench locked, a power enable held open changes no output and its
        mutant survives, and the score is at its bar. The saturation run's preload depends
@@ -521,9 +521,10 @@ whose cover is still to come say so.
        A survivor that changes an output is listed as pending with its better test; one
        that changes no output is shown equivalent or argued. No measure is withdrawn and
        no draw changed for a mutant. The pass clear stays as it is.
-     - the mutant run on commit dbe885f (pd-10): 25 of 30, one bench gap pending with its
-       better test (``tests/README.rst``); the pass clear unchanged; the saturation run
-       passes
+     - the mutant runs on commits dbe885f (25 of 30, before the table gates stayed open in
+       shift) and 65ca485 (27 of 30 and 18 of 20, two scan-mode survivors set aside); the
+       gclk multiplexer's survivor is a bench gap with its better test in ``tests/README.rst``;
+       the pass clear unchanged; the saturation run passes
    * - P4
      - Utilization stands 0.02 points under the top of its band, and operand isolation of
        the lanes' edge bits costs 84 to 202 um2 and is itself a gate on the edge-equation
@@ -541,4 +542,5 @@ whose cover is still to come say so.
      - The mean arrival is held within 5 ps of the published figures as a target of the
        project's own check.
      - ``make check-mean-arrival`` and its failing demonstration; pd-10 (+27.0 ps) and
-       pd-11 (+8.7 ps) failed it, trial-04 and the multiplexer's flavour are the fix
+       pd-11 (+8.7 ps) failed it, pd-12 passed (+2.5 ps) with the multiplexer's flavour, and
+       pd-13c failed again (+13.9 ps), so the fix is still open (``runs/pd-13.rst``)

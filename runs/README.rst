@@ -47,6 +47,10 @@ pd-10       2026-12-21  final and views     +8.5      0         +5.8          0 
 trial-04    2026-12-21  clock tree trials   -         -         -             -         -      table gates moved: 4.7 ps earlier
 pd-11       2026-12-21  final and views     +16.5     0         +6.5          0         0      14,833 (54.35%), mean +8.7 ps at SS
 pd-12       2026-12-21  final and views     +17.5     0         +7.4          0         0      14,936 (54.72%), 11.385 mW, mean +2.5
+signoff-15  2026-12-21  sign-off (partial)  -         -         -             0         0      pd-12: gatesim shift failed
+pd-13       2026-12-21  global route        -         -         -             2         -      overflow in bank 3: stopped
+pd-13b      2026-12-21  global route        -35.6     -         -             2         -      routability-driven: not taken
+pd-13c      2026-12-21  final and views     +9.4      0         +5.8          0         0      14,885 (54.53%), mean +13.9, shift PASS
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -72,7 +76,9 @@ scan flop, and the project's shift timing check gives +3.1 ps there on pd-09.
 power-01 measured release 2.2's cell power at both grades with the main configurations' settings,
 split it by kind and unit and sized the measures of release 3.0 (``power-01.rst``). pd-10, pd-11 and
 pd-12 are the first layouts of the sources with the table gates and the held queue data; pd-10 has its
-own record, and pd-11 and pd-12 share ``pd-11.rst``. trial-04 holds the clock tree trials between
+own record, and pd-11 and pd-12 share ``pd-11.rst``. signoff-15 is the part of pd-12's whole sign-off
+that reported before the fault that it found was mended; pd-13, pd-13b and pd-13c, with the table gates
+open in shift, share ``pd-13.rst`` (pd-13b's slack is at placement). trial-04 holds the clock tree trials between
 pd-10 and pd-11. Their slack and hold are the layout tool's figures after the ECO stage at 833 ps, and
 their area column gives the utilization check's cell area with the macros and the cell power at
 1.1 GHz where it was measured.
