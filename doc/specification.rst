@@ -640,3 +640,31 @@ The flag is an ordinary register behind its own ``clock_gate`` on shift group 3'
 enable, and a scan flop of that group, so each new layout places it like any other
 register. Release 2.2 is built from its tag, which holds the patches and the layout
 script of the metal-only change.
+
+Release 3.0 (in progress)
+=========================
+
+Release 3.0 is a new base layer that is to draw 15% less cell power than release 2.2
+at both grades, measured as the power check's cell power over the workload window. The
+run records (power-01) split release 2.2's cell power by kind and unit. The append
+banks take 63% of it, and most of that is the clock tree to the banks' bin and entry
+gates, which open in under 0.4% of cycles, and the queue entries' inputs, which
+followed every hit. Two changes of ``append_bank`` answer them.
+
+- Table gates. Each bank has four more ``clock_gate`` instances, one for the bin and
+  entry gates of each shift group, whose clocks they feed. Their enable is ``clear``,
+  ``hit_valid`` or ``draining``, all registers, because a bin or an entry can be
+  written in no other cycle and because these gates are clocked earlier than the gates
+  below them. Their test enable is ``scan_en``, so they stay open in shift and the
+  gates below them pick the group, as the layout assigns groups to the gates that clock
+  scan flops. The bin and entry gates keep their enables, which hold the bank decision.
+- Held queue data. The entries and the head register load the new entry through an AND
+  with ``push``, so their inputs hold still except on a push. Neither reads that value
+  in another cycle, so no output changes.
+
+The bank control and free-word gates keep their enables, which hold the flush writer's
+grant or the bank decision. The layout moves every clock gate that clocks only gates to
+the middle of them before the clock tree is built, and the gclk multiplexer takes the
+SLVT flavour, which holds the flops' mean arrival near the figures that the integration
+notes publish; it is the only clock cell of that flavour. Both stages of every
+synchronizer are placed side by side, under 5 um apart.

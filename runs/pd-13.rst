@@ -54,5 +54,17 @@ What is still open
   out): clock buffers +28.9 um2 (426 against 322), clock gates +10.9, hold buffers +126.0 (7,242
   against 5,727), repair buffers +13.6, other logic -29.2; 150.0 um2 in all, 146 um2 over the band.
   The hold buffers lie on the scan links and logic between branches of the two-level tree.
-- The power of pd-13c and its final netlist's shift run (the sign-off's gatesim group) are in the
-  README, from runs of this commit.
+
+Power and the final netlist's shift run
+=======================================
+
+``signoff run signoff/knysna_bin.toml --only power,goals`` and the same for the 1.2 GHz grade, and
+``--only gatesim`` at 1.1 GHz, on pd-13c::
+
+  knysna_bin       figures: power_mw=44.443 cell_power_mw=11.515   goal cell_power_mw: 11.515 (at most 12.663)
+  knysna_bin_1200  figures: power_mw=48.046 cell_power_mw=12.491   goal cell_power_mw: 12.491 (at most 13.755)
+  PASS  gatesim      24 of 24 items passed, 804 s
+
+Cell power is 22.7% and 22.8% under release 2.2's at the two grades, against the 15% asked. The goals group reported an error for its other three goals, whose figures come from groups
+that these runs left out. The final netlist's shift run, which failed on pd-12, passes from all four
+starts.

@@ -27,25 +27,33 @@ third. The front end fills the west third and the flush writer the east third.
 
 Release 3.0 is to be a new base layer of the same block, with the same outline, pins,
 macros, power grid and layers and the same limits at both grades, that draws 15% less cell
-power than release 2.2. It is not reached on this commit: the layout pd-12 meets the power
-target with room, the mean clock arrival and the synchronizer placement, but its cells fill
-54.72% of the core against a band of 53% plus or minus one point, and its whole sign-off is
-recorded below. The targets table further down is release 2.2's.
+power than release 2.2. It is not reached on this commit. The latest layout, pd-13c, meets the
+cell-power goals of both grades by a wide margin, shifts every chain on its group's edges and
+places the synchronizers side by side, but its clock tree comes 13.9 ps after the published
+mean arrival at SS and its cells fill 54.53% of the core, over the band of 53% within one
+point. No whole sign-off of it has run. The targets table further down is release 2.2's.
 
-| Figure | Target | Release 2.2 (eco-02) | pd-12 | Run |
-|---|---|---|---|---|
-| Cell power at 1.1 GHz (estimate basis below) | at most 12.663 mW | 14.898 mW | 11.385 mW (-23.6%) | power-01, pd-12 power runs |
-| Cell power at 1.2 GHz | at most 13.755 mW | 16.183 mW | 12.349 mW (-23.7%) | power-01, pd-12 power runs |
-| Mean gclk arrival at the flops, SS / FF | 260.4 / 157.9 ps within 5 | 260.4 / 157.9 ps | 262.9 / 159.4 ps | mean arrival check |
-| Synchronizer stages, farthest pair | under 5 um | 55.8 um | 0.27 um | synchronizer check |
-| gclk insertion / skew at SS | 350 / 80 ps | 298.5 / 38.8 ps | 302.8 / 47.7 ps | clock tree check |
-| Utilization | 53% within 1 | 53.98% | **54.72%** | utilization check |
-| Hold buffers | under 8% | 3.68% | 4.32% | hold buffer check |
+| Figure | Target | Release 2.2 (eco-02) | pd-12 | pd-13c | Run |
+|---|---|---|---|---|---|
+| Cell power at 1.1 GHz | at most 12.663 mW | 14.898 mW | 11.385 mW | 11.515 mW (-22.7%) | power-01; sign-off power and goals on each layout |
+| Cell power at 1.2 GHz | at most 13.755 mW | 16.183 mW | 12.349 mW | 12.491 mW (-22.8%) | as above |
+| Mean gclk arrival at the flops, SS / FF | 260.4 / 157.9 ps within 5 | 260.4 / 157.9 ps | 262.9 / 159.4 ps | **274.3 / 166.5 ps** | mean arrival check |
+| Scan flops per tclk edge, chains shifting | 27%, all 16 | 25.0%, 16 | **10.0%, 0** | 25.0% (4,317), 16 | scan shift check |
+| Final-netlist shift run | passes | passes | **fails** | passes | sign-off gatesim (signoff-15; pd-13c alone) |
+| Synchronizer stages, farthest pair | under 5 um | 55.8 um | 0.27 um | 0.27 um | synchronizer check |
+| gclk insertion / skew at SS | 350 / 80 ps | 298.5 / 38.8 ps | 302.8 / 47.7 ps | 314.8 / 44.5 ps | clock tree check |
+| Utilization | 53% within 1 | 53.98% | **54.72%** | **54.53%** | utilization check |
+| Hold buffers | under 8% | 3.68% | 4.32% | 4.74% | hold buffer check |
+| SLVT | 28% | 0.63% | 0.17% | 0.44% | SLVT check |
 
 Cell power is the sign-off power check's `power_mw` less `macro_power_mw` at TT over the
 workload window; both grades' configurations hold it to 85% of release 2.2's. The register
-files' power rests on their typical-only view and is reported apart, as an estimate, and
-counts toward no target.
+files' power rests on their typical-only view, is reported apart as an estimate and counts
+toward no target. pd-12 passed 21 groups of the 1.1 GHz sign-off, slack, electrical, DRC,
+LVS, IR and power among them (`runs/signoff-15.rst`); that run was not repeated on pd-13c.
+pd-12 was built from commit 18c30ec, before the table gates stayed open in shift, and pd-13c
+from commit 39d1126's flow with the RTL of commit 65ca485, which differs from this commit's in
+one comment.
 
 What changed on this commit, and why:
 
@@ -56,28 +64,31 @@ What changed on this commit, and why:
   layout script, ECO configurations and make targets stay at tag v2.2.
 - The measures, from the breakdown of release 2.2's cell power (`runs/power-01.rst`). 63% of
   it is in the append banks, and 3.3 mW of the 5.1 mW of clock buffers feeds the banks' 1,088
-  bin and entry gates, which are open in under 0.4% of cycles. Each bank now has a clock gate
-  per shift group above those gates, enabled by `clear`, `hit_valid` or `draining`, all
-  registers; and the queue entries and head register take the new entry only on a push, so
-  their inputs no longer follow every hit. pd-10 measured 2.15 mW and 1.32 mW for the two at
-  1.1 GHz (`runs/pd-10.rst`).
+  bin and entry gates, which are open in under 0.4% of cycles. Each bank now has four table
+  gates above those gates, enabled by `clear`, `hit_valid` or `draining`, all registers, and
+  open in shift, where the gates below them pick the group; and the queue entries and head
+  register take the new entry only on a push, so their inputs no longer follow every hit.
+  pd-10 measured 2.15 mW and 1.32 mW for the two at 1.1 GHz (`runs/pd-10.rst`). The layout
+  tool's own power recovery changed no cell in a trial on pd-09, and a stand-in freed
+  0.026 mW, so it is not in the flow.
 - The clock tree. The second clock gate put the flops 27 ps after the published mean
-  arrival. The flow now moves a clock gate that clocks only gates to the middle of them before
-  the tree, and the gclk multiplexer, on the way to every flop, takes the SLVT flavour
-  (`runs/trial-04.rst`, `runs/pd-11.rst`). The project's mean arrival check holds the flops'
-  mean within 5 ps of 260.4 ps at SS and 157.9 ps at FF.
+  arrival (pd-10). The flow moves a clock gate that clocks only gates to the middle of them
+  before the tree, and the gclk multiplexer takes the SLVT flavour (`runs/trial-04.rst`,
+  `runs/pd-11.rst`). The project's mean arrival check holds the flops' mean within 5 ps of
+  260.4 ps at SS and 157.9 ps at FF; pd-12 passes it and pd-13c does not.
 - The synchronizers. Both stages of each of the five synchronizers are fixed side by side
   after the timing-driven placement (`flow/synchronizers.tcl`), and the project's
   synchronizer check measures every pair. On release 2.1's layout it fails at
   `u_cfg_port.u_sync.g_bit[1]`, 55.8 um apart.
-- Power is judged over the workload window in both grades' main configurations, as the drop
-  check's variants do.
+- Placement density 0.58, since two gcell edges of bank 3 overflowed at 0.60 (`runs/pd-13.rst`).
+- Power is judged over the workload window in both grades' main configurations, with a
+  cell-power goal in each.
 
-Open on this commit: utilization (201 um2 over pd-09, most of it repair and hold buffers;
-`runs/pd-11.rst`); the power recovery stage after routing, whose trial on pd-09 freed about
-1 um2 (`runs/power-01.rst`); the mutant draw of the new sources, 25 of 30 against a bar of 26,
-whose bench gap is pending with its better test (`tests/README.rst`); the table gates' enable
-slacks from a placed trial; the whole sign-off of the release's layout and the release run.
+Open on this commit: the mean arrival, which moves by about 10 ps between placements (a trim
+on the routed database from the measured arrival is the next step); utilization, 146 um2 over
+the band, mostly hold buffers between branches of the two-level tree; the power recovery
+stage after routing; the whole sign-off of the release's layout at both grades with the
+project's checks, and the release run.
 
 ## Release 2.2
 
