@@ -4,21 +4,32 @@ signoff-15: the first whole sign-off of the new base layer (pd-12)
 
 ``make signoff THREADS=8`` on commit 6aea040, with pd-12 already built, started the whole sign-off of
 the 1.1 GHz grade (``signoff/knysna_bin.toml``, locked limits, with the cell-power goal) and its two
-power variants. The make run was stopped after the grade's first 22 groups had reported, because
-they had found the fault below, which needs a new layout; the sign-off process of the grade itself
-went on without its make run (see the end). The 1.2 GHz grade, the project's checks and the hand-off
-set did not run.
+power variants. Once the grade's groups had found the fault below, which needs a new layout, the make
+run and the power variants were stopped; the grade's own sign-off ran on to its verdict in 96
+minutes. The 1.2 GHz grade, the project's checks and the hand-off set did not run.
 
-Groups that reported (sign-off 1.6d)::
+Its verdict (sign-off 1.6d)::
 
   PASS  lock, placement, size, design, structure, grid, macros, bench (17 of 17), crossings (12 of 12),
         coverage, equiv (6 of 6), lvs (7 of 7), electrical (19 of 19), parasitics, slack (57 of 57),
-        corners, rtl (7 of 7), drc (3 of 3), routing (6 of 6), power (4 of 4), ir (2 of 2)
+        corners, rtl (7 of 7), drc (3 of 3), routing (6 of 6), power (4 of 4), ir (2 of 2),
+        exceptions (3 of 3), clocks (18 of 18), constrained (26 of 26), sdc (34 of 34),
+        goals (5 of 5), faults (13 of 13)
   FAIL  gatesim      23 of 24 items passed, 1528 s
         fail final/test=shift: fails from seed1, seed2, seed3, ones: ... shift from power-up:
         outputs changed on phases 1011, fewer than 4
+  FAIL  record       19 of 22 items passed
+        fail listed: 1 figures are not in runs/signoff.csv (--record writes them): cell_power_mw
+        fail excepted_endpoints: 37138, recorded as 37094 (within 0.02)
+        fail power_mw: 44.309, recorded as 41.857 (within 0.837)
   OPEN  mutants      1 of 2 items passed (25 of 30, under the pending row of that commit)
-  N/A   rebuilt, frozen, antenna
+  SIGNOFF FAIL knysna_bin (not signed off): 27 passed; failed: gatesim, record; open: mutants;
+        not applicable: frozen, antenna, rebuilt, levels
+
+The record check compares with release 2.1's recorded figures, and the power figure now covers the
+workload window alone; a ``--record`` run of the release's layout rewrites them. The cell-power goal
+passed at 11.385 mW against 12.663 mW, and the five planted faults of the saturation flag, now on
+``rtl/``, were caught with the rest.
 
 The fault
 =========
