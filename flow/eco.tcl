@@ -12,6 +12,67 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 
+# MEAN CLOCK ARRIVAL
+# The neighbours balance to the flops' mean gclk arrival that the integration notes publish, 260.4 ps at
+# SS, and the tree's latency moves by about 10 ps between placements (pd-12 +2.5 ps, pd-13c +13.9 ps).
+# The cells on the path that every flop shares take the SLVT flavour one level at a time, the root
+# buffer, then the port buffer, then the level below the root, until the mean at SS is within 2.5 ps of
+# the figure. A flavour keeps the footprint and the pins, so nothing moves and no wire changes. The mean
+# is taken over every fourth flop, as the mean of early and late arrival.
+set published_arrival 260.4
+proc mean_gclk_arrival {} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -clock gclk -rise_clock gclk -edge_triggered -clock_pins] {
+    if {[incr index] % 4} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\(gclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no gclk arrival at any flop"
+  }
+  return [expr {$total / $count}]
+}
+
+proc single_load {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+set gclk_net [[$block findBTerm gclk] getNet]
+set port_buffer [single_load $gclk_net]
+set gclk_mux [$block findInst u_gclk_mux.u_and_or]
+set root_buffer [single_load [[$gclk_mux findITerm Y] getNet]]
+if {$port_buffer eq "" || $root_buffer eq "" || ![regexp {^BUF} [[$root_buffer getMaster] getName]]} {
+  error "the gclk root path is not port buffer, multiplexer and root buffer"
+}
+set trunk {}
+foreach iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    lappend trunk [$iterm getInst]
+  }
+}
+set arrival [mean_gclk_arrival]
+puts [format "eco: mean gclk arrival at SS %.1f ps against %.1f" $arrival $published_arrival]
+foreach step [list [list $root_buffer] [list $port_buffer] $trunk] {
+  if {$arrival - $published_arrival <= 2.5} {
+    break
+  }
+  foreach inst $step {
+    set master [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  set arrival [mean_gclk_arrival]
+  puts [format "eco: %d root path cells to SLVT (%s), mean gclk arrival at SS %.1f ps" [llength $step] \
+    [[lindex $step 0] getName] $arrival]
+}
+
 # SNAPSHOT
 # Pins, masters and places are recorded, to find the nets whose wiring must go after the repair. A
 # threshold swap keeps the footprint and the pins, so its nets keep their wires.
