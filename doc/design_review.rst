@@ -542,5 +542,6 @@ whose cover is still to come say so.
      - The mean arrival is held within 5 ps of the published figures as a target of the
        project's own check.
      - ``make check-mean-arrival`` and its failing demonstration; pd-10 (+27.0 ps) and
-       pd-11 (+8.7 ps) failed it, pd-12 passed (+2.5 ps) with the multiplexer's flavour, and
-       pd-13c failed again (+13.9 ps), so the fix is still open (``runs/pd-13.rst``)
+       pd-11 (+8.7 ps) failed it, pd-12 passed (+2.5 ps) with the multiplexer's flavour,
+       pd-13c failed again (+13.9 ps), and pd-14 passes (-0.2 ps at SS, +4.9 ps at FF) with
+       the ECO stage's trim from the measured arrival (``runs/pd-13.rst``)

@@ -665,6 +665,9 @@ followed every hit. Two changes of ``append_bank`` answer them.
 The bank control and free-word gates keep their enables, which hold the flush writer's
 grant or the bank decision. The layout moves every clock gate that clocks only gates to
 the middle of them before the clock tree is built, and the gclk multiplexer takes the
-SLVT flavour, which holds the flops' mean arrival near the figures that the integration
-notes publish; it is the only clock cell of that flavour. Both stages of every
+SLVT flavour. The tree's latency still moves by about 10 ps between placements, so the
+ECO stage measures the flops' mean arrival at SS on the routed database and turns the
+root buffer, the port buffer and then the level below the root to SLVT, one step at a
+time, until the mean is within 2.5 ps of the 260.4 ps that the integration notes
+publish. These are the only clock cells of that flavour. Both stages of every
 synchronizer are placed side by side, under 5 um apart.

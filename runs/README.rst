@@ -51,6 +51,7 @@ signoff-15  2026-12-21  sign-off (partial)  -         -         -             0 
 pd-13       2026-12-21  global route        -         -         -             2         -      overflow in bank 3: stopped
 pd-13b      2026-12-21  global route        -35.6     -         -             2         -      routability-driven: not taken
 pd-13c      2026-12-21  final and views     +9.4      0         +5.8          0         0      14,885 (54.53%), mean +13.9, shift PASS
+pd-14       2026-12-21  final and views     +9.5      0         +3.3          0         0      14,885 (54.53%), mean -0.2 / +4.9
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -77,8 +78,9 @@ power-01 measured release 2.2's cell power at both grades with the main configur
 split it by kind and unit and sized the measures of release 3.0 (``power-01.rst``). pd-10, pd-11 and
 pd-12 are the first layouts of the sources with the table gates and the held queue data; pd-10 has its
 own record, and pd-11 and pd-12 share ``pd-11.rst``. signoff-15 is the part of pd-12's whole sign-off
-that reported before the fault that it found was mended; pd-13, pd-13b and pd-13c, with the table gates
-open in shift, share ``pd-13.rst`` (pd-13b's slack is at placement). trial-04 holds the clock tree trials between
+that reported before the fault that it found was mended; pd-13, pd-13b, pd-13c and pd-14, with the table
+gates open in shift, share ``pd-13.rst`` (pd-13b's slack is at placement); pd-14 is pd-13c with the ECO
+stage's trim of the mean arrival. trial-04 holds the clock tree trials between
 pd-10 and pd-11. Their slack and hold are the layout tool's figures after the ECO stage at 833 ps, and
 their area column gives the utilization check's cell area with the macros and the cell power at
 1.1 GHz where it was measured.

@@ -68,3 +68,47 @@ Power and the final netlist's shift run
 Cell power is 22.7% and 22.8% under release 2.2's at the two grades, against the 15% asked. The goals group reported an error for its other three goals, whose figures come from groups
 that these runs left out. The final netlist's shift run, which failed on pd-12, passes from all four
 starts.
+
+pd-14: the mean arrival trimmed on the routed database
+======================================================
+
+pd-14 is pd-13c's placement, tree and routes with a new step at the head of the ECO stage
+(``flow/eco.tcl``, commit 0d3a1f2), so ``make`` redid only the ECO stage, the final stage and the views
+(final DEF 302b7a12, netlist 41735623). The step measures the flops' mean gclk arrival at SS on the
+extracted routed database, over every fourth flop as the mean of early and late arrival, and turns the
+cells on the path that every flop shares to SLVT one level at a time until the mean is within 2.5 ps of
+260.4 ps::
+
+  eco: mean gclk arrival at SS 274.2 ps against 260.4
+  eco: 1 root path cells to SLVT (clkbuf_0__019213_), mean gclk arrival at SS 269.7 ps
+  eco: 1 root path cells to SLVT (clkbuf_0_gclk), mean gclk arrival at SS 265.9 ps
+  eco: 3 root path cells to SLVT (clkbuf_2_0__f__019213_), mean gclk arrival at SS 260.1 ps
+
+The stage's 274.2 ps matches the check's 274.3 ps on pd-13c. The project's checks on pd-14::
+
+  PASS clock_tree: insertion 299.7 ps, skew 44.5 ps over 17198 flops and 24 macro pins at SS (SPEF),
+       macros 16 ps ahead of the flops' mean; limits 350 and 80 ps
+  PASS mean_arrival: SS 260.2 ps over 17198 flops (-0.2 from 260.4), FF 162.8 ps over 17198 flops
+       (+4.9 from 157.9); within 5 ps
+  PASS scan_shift: 4 of 4 start states ... tclk edges clock 4317 to 4317 of 17268 scan flops
+  PASS synchronizers: 5 pairs, farthest u_cfg_port.u_sync.g_bit[1] at 0.27 um, limit under 5 um
+  PASS slvt: 0.45% of cells are SLVT (296 of 65710), limit 28%
+  PASS hold_buffers: 4.74% of cell area in 7242 hold buffers, limit under 8%
+  FAIL utilization: 54.53% of the core (14885 of 27294 um2, 69472 cells and macros), target 53% within 1
+
+The mean arrival passes at both corners, with 0.1 ps to spare at FF: SLVT cells gain less at FF than
+at SS, and the step judges SS alone, because a session with both corners loaded does not time the fast
+one on its own delays. The flow's timer read +9.5 ps of setup at 833 ps and +3.3 ps of hold after the
+stage. Utilization is unchanged, since a flavour keeps the footprint.
+
+The sign-off's slack, power and goals groups on pd-14 (``--only slack`` and ``--only power,goals`` at
+each grade)::
+
+  knysna_bin       PASS slack 57 of 57; setup at SS func +68.2, capture +101.3 ps; TT +223.6, FF +284.6 ps;
+                   hold at FF func +6.6, capture +2.7 ps; figures: power_mw=44.457 cell_power_mw=11.53
+  knysna_bin_1200  PASS slack 57 of 57; setup at SS func +15.8, capture +25.3 ps; TT +177.6, FF +246.6 ps;
+                   hold at FF func +6.6, capture +2.7 ps; figures: power_mw=48.062 cell_power_mw=12.507
+
+Cell power is 22.6% and 22.7% under release 2.2's. The trim's five SLVT clock cells added 0.015 mW at
+both grades against pd-13c. Setup at 909 ps lost 29.6 ps against release 2.2 (+97.8 ps), on the bank
+paths that the held queue data lengthen; no other group of the sign-off ran on pd-14.

@@ -27,33 +27,41 @@ third. The front end fills the west third and the flush writer the east third.
 
 Release 3.0 is to be a new base layer of the same block, with the same outline, pins,
 macros, power grid and layers and the same limits at both grades, that draws 15% less cell
-power than release 2.2. It is not reached on this commit. The latest layout, pd-13c, meets the
-cell-power goals of both grades by a wide margin, shifts every chain on its group's edges and
-places the synchronizers side by side, but its clock tree comes 13.9 ps after the published
-mean arrival at SS and its cells fill 54.53% of the core, over the band of 53% within one
-point. No whole sign-off of it has run. The targets table further down is release 2.2's.
+power than release 2.2. It is not reached on this commit. The latest layout, pd-14, meets the
+cell-power goals of both grades by a wide margin, meets setup and hold in all three modes at
+both grades in the sign-off's slack group, shifts every chain on its group's edges, places the
+synchronizers side by side and holds the published mean clock arrival, but its cells fill
+54.53% of the core, over the band of 53% within one point. No whole sign-off of it has run.
+The targets table further down is release 2.2's.
 
-| Figure | Target | Release 2.2 (eco-02) | pd-12 | pd-13c | Run |
+| Figure | Target | Release 2.2 (eco-02) | pd-12 | pd-14 | Run |
 |---|---|---|---|---|---|
-| Cell power at 1.1 GHz | at most 12.663 mW | 14.898 mW | 11.385 mW | 11.515 mW (-22.7%) | power-01; sign-off power and goals on each layout |
-| Cell power at 1.2 GHz | at most 13.755 mW | 16.183 mW | 12.349 mW | 12.491 mW (-22.8%) | as above |
-| Mean gclk arrival at the flops, SS / FF | 260.4 / 157.9 ps within 5 | 260.4 / 157.9 ps | 262.9 / 159.4 ps | **274.3 / 166.5 ps** | mean arrival check |
+| Cell power at 1.1 GHz | at most 12.663 mW | 14.898 mW | 11.385 mW | 11.530 mW (-22.6%) | power-01; sign-off power and goals on each layout |
+| Cell power at 1.2 GHz | at most 13.755 mW | 16.183 mW | 12.349 mW | 12.507 mW (-22.7%) | as above |
+| Setup at SS, func / capture, 1.1 GHz | 0 ps | +97.8 / +101.0 ps | passed | +68.2 / +101.3 ps | sign-off slack group |
+| Setup at SS, func / capture, 1.2 GHz | 0 ps | +27.9 / +25.0 ps | - | +15.8 / +25.3 ps | sign-off slack group |
+| Hold at FF, func / capture | 0 ps | +3.2 / +3.2 ps | passed | +6.6 / +2.7 ps | sign-off slack group |
+| Mean gclk arrival at the flops, SS / FF | 260.4 / 157.9 ps within 5 | 260.4 / 157.9 ps | 262.9 / 159.4 ps | 260.2 / 162.8 ps | mean arrival check |
 | Scan flops per tclk edge, chains shifting | 27%, all 16 | 25.0%, 16 | **10.0%, 0** | 25.0% (4,317), 16 | scan shift check |
-| Final-netlist shift run | passes | passes | **fails** | passes | sign-off gatesim (signoff-15; pd-13c alone) |
+| Final-netlist shift run | passes | passes | **fails** | passes (pd-13c) | sign-off gatesim |
 | Synchronizer stages, farthest pair | under 5 um | 55.8 um | 0.27 um | 0.27 um | synchronizer check |
-| gclk insertion / skew at SS | 350 / 80 ps | 298.5 / 38.8 ps | 302.8 / 47.7 ps | 314.8 / 44.5 ps | clock tree check |
+| gclk insertion / skew at SS | 350 / 80 ps | 298.5 / 38.8 ps | 302.8 / 47.7 ps | 299.7 / 44.5 ps | clock tree check |
 | Utilization | 53% within 1 | 53.98% | **54.72%** | **54.53%** | utilization check |
 | Hold buffers | under 8% | 3.68% | 4.32% | 4.74% | hold buffer check |
-| SLVT | 28% | 0.63% | 0.17% | 0.44% | SLVT check |
+| SLVT | 28% | 0.63% | 0.17% | 0.45% | SLVT check |
 
 Cell power is the sign-off power check's `power_mw` less `macro_power_mw` at TT over the
 workload window; both grades' configurations hold it to 85% of release 2.2's. The register
 files' power rests on their typical-only view, is reported apart as an estimate and counts
-toward no target. pd-12 passed 21 groups of the 1.1 GHz sign-off, slack, electrical, DRC,
-LVS, IR and power among them (`runs/signoff-15.rst`); that run was not repeated on pd-13c.
-pd-12 was built from commit 18c30ec, before the table gates stayed open in shift, and pd-13c
-from commit 39d1126's flow with the RTL of commit 65ca485, which differs from this commit's in
-one comment.
+toward no target. pd-12 passed 27 groups of the 1.1 GHz sign-off, slack, electrical, DRC,
+LVS, IR, clocks and goals among them, and failed the final netlist's shift run
+(`runs/signoff-15.rst`). pd-14 ran only the slack, power and goals groups at both grades, and
+its placement, tree and routes are pd-13c's, whose final netlist passed the gatesim group.
+pd-12 was built from commit 18c30ec, before the table gates stayed open in shift; pd-13c from
+commit 39d1126's flow with the RTL of commit 65ca485, which differs from this commit's in one
+comment; pd-14 is pd-13c with commit 0d3a1f2's ECO stage (`runs/pd-13.rst`). CI (`make ci`)
+passed on a clean checkout of commit 39d1126 with an empty HOME: 8 passed in 30 minutes on a
+loaded machine.
 
 What changed on this commit, and why:
 
@@ -74,8 +82,11 @@ What changed on this commit, and why:
 - The clock tree. The second clock gate put the flops 27 ps after the published mean
   arrival (pd-10). The flow moves a clock gate that clocks only gates to the middle of them
   before the tree, and the gclk multiplexer takes the SLVT flavour (`runs/trial-04.rst`,
-  `runs/pd-11.rst`). The project's mean arrival check holds the flops' mean within 5 ps of
-  260.4 ps at SS and 157.9 ps at FF; pd-12 passes it and pd-13c does not.
+  `runs/pd-11.rst`). The tree's latency still moved by about 10 ps between placements, so the
+  ECO stage measures the flops' mean arrival on the routed database and turns the root path's
+  cells to SLVT one level at a time until it is within 2.5 ps of 260.4 ps (`runs/pd-13.rst`).
+  The project's mean arrival check holds the mean within 5 ps of 260.4 ps at SS and 157.9 ps
+  at FF; pd-14 passes it with 0.1 ps to spare at FF.
 - The synchronizers. Both stages of each of the five synchronizers are fixed side by side
   after the timing-driven placement (`flow/synchronizers.tcl`), and the project's
   synchronizer check measures every pair. On release 2.1's layout it fails at
@@ -84,11 +95,12 @@ What changed on this commit, and why:
 - Power is judged over the workload window in both grades' main configurations, with a
   cell-power goal in each.
 
-Open on this commit: the mean arrival, which moves by about 10 ps between placements (a trim
-on the routed database from the measured arrival is the next step); utilization, 146 um2 over
-the band, mostly hold buffers between branches of the two-level tree; the power recovery
-stage after routing; the whole sign-off of the release's layout at both grades with the
-project's checks, and the release run.
+Open on this commit: utilization, 146 um2 over the band, mostly hold buffers between
+branches of the two-level tree; the mean arrival's margin at FF (0.1 ps), which the ECO
+stage's trim does not judge; the power recovery stage after routing, which the layout tool's
+own recovery cannot serve; the whole sign-off of the release's layout at both grades with the
+project's checks and power variants, `--record`, the hand-off set, the integration notes for
+3.0 and the release run.
 
 ## Release 2.2
 
