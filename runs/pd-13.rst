@@ -110,5 +110,8 @@ each grade)::
                    hold at FF func +6.6, capture +2.7 ps; figures: power_mw=48.062 cell_power_mw=12.507
 
 Cell power is 22.6% and 22.7% under release 2.2's. The trim's five SLVT clock cells added 0.015 mW at
-both grades against pd-13c. Setup at 909 ps lost 29.6 ps against release 2.2 (+97.8 ps), on the bank
-paths that the held queue data lengthen; no other group of the sign-off ran on pd-14.
+both grades against pd-13c. Setup at SS at 909 ps is 29.6 ps under release 2.2's (+97.8 ps); its worst
+path is now an input port, ``tri_data[89]`` into ``u_tri_intake.head[183]``, whose budget the sign-off
+takes against the tree's mean arrival. The worst hold at FF is a scan link in each mode: from the
+crossbar into a bin of bank 0 in function (+6.6 ps) and from the config registers into the register
+port in capture (+2.7 ps). No other group of the sign-off ran on pd-14.
