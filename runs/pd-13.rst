@@ -115,3 +115,7 @@ path is now an input port, ``tri_data[89]`` into ``u_tri_intake.head[183]``, who
 takes against the tree's mean arrival. The worst hold at FF is a scan link in each mode: from the
 crossbar into a bin of bank 0 in function (+6.6 ps) and from the config registers into the register
 port in capture (+2.7 ps). No other group of the sign-off ran on pd-14.
+
+``runs/pd-14.png`` is pd-14's final layout as ``make layout-image`` draws it (``flow/image.tcl``,
+reduced to 16 colours with ImageMagick's ``convert``): cells in grey, spare groups in green, the batch
+macros along the north and south edges of the middle and the replay macros in the east.
