@@ -60,8 +60,9 @@ its placement, tree and routes are pd-13c's, whose final netlist passed the gate
 pd-12 was built from commit 18c30ec, before the table gates stayed open in shift; pd-13c from
 commit 39d1126's flow with the RTL of commit 65ca485, which differs from this commit's in one
 comment; pd-14 is pd-13c with commit 0d3a1f2's ECO stage (`runs/pd-13.rst`). CI (`make ci`)
-passed on a clean checkout of commit 39d1126 with an empty HOME: 8 passed in 30 minutes on a
-loaded machine.
+passes on a clean checkout with an empty HOME: 8 passed in 30 minutes on commit 39d1126 on a
+loaded machine, and 8 passed in 22.6 minutes on commit 5e6ad0c, whose flow and sources are this
+commit's.
 
 What changed on this commit, and why:
 
