@@ -95,6 +95,8 @@ The stage's 274.2 ps matches the check's 274.3 ps on pd-13c. The project's check
   PASS slvt: 0.45% of cells are SLVT (296 of 65710), limit 28%
   PASS hold_buffers: 4.74% of cell area in 7242 hold buffers, limit under 8%
   FAIL utilization: 54.53% of the core (14885 of 27294 um2, 69472 cells and macros), target 53% within 1
+  PASS shift_timing: SS setup +642.0 ps at scan_out[11] over 35876 endpoints, 17268 of 17268 scan flops
+       on tclk; FF hold +3.3 ps at u_cfg_port.cfg_rdata[17]$_DFF_P_/SI over 35837 endpoints
 
 The mean arrival passes at both corners, with 0.1 ps to spare at FF: SLVT cells gain less at FF than
 at SS, and the step judges SS alone, because a session with both corners loaded does not time the fast

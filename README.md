@@ -32,7 +32,7 @@ cell-power goals of both grades by a wide margin, meets setup and hold in all th
 both grades in the sign-off's slack group, shifts every chain on its group's edges, places the
 synchronizers side by side and holds the published mean clock arrival, but its cells fill
 54.53% of the core, over the band of 53% within one point. No whole sign-off of it has run.
-The targets table further down is release 2.2's.
+The targets table further down is release 2.2's; pd-14's picture is `runs/pd-14.png`.
 
 | Figure | Target | Release 2.2 (eco-02) | pd-12 | pd-14 | Run |
 |---|---|---|---|---|---|
