@@ -212,6 +212,7 @@ ci:
 	step function-1200 signoff run signoff/$(DESIGN)_1200.toml --only $(CI_FUNCTION_1200) \
 	  --out $(CI_SIGNOFF_DIR)/$(DESIGN)_1200; \
 	step shift-groups $(MAKE) --no-print-directory check-shift-groups CHECK_DIR=$(BUILD)/checks; \
+	step edges $(MAKE) --no-print-directory check-edges CHECK_DIR=$(BUILD)/checks; \
 	step synthesis $(MAKE) --no-print-directory synth; \
 	step placement $(MAKE) --no-print-directory place; \
 	step equivalence $(MAKE) --no-print-directory equivalence; \

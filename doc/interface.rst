@@ -104,7 +104,10 @@ macros 0 to 3), others 0. SATURATED exists from release 2.2 on, and earlier rele
 read bit 7 as 0.
 
 - A write with START_PASS or START_BIST while BUSY, or with both bits set, starts
-  nothing, sets ERR_START and ends with ``cfg_err``. BUSY covers a pass and BIST.
+  nothing, sets ERR_START and ends with ``cfg_err``. BUSY covers a pass and BIST,
+  and falls on the gclk edge that sets PASS_DONE or BIST_DONE. A STATUS read is one
+  sample of the block, so once a pass or BIST has started, every read shows BUSY or
+  its done flag until software clears the flag or starts again.
 - A write to TARGET_WIDTH, TARGET_HEIGHT, LIST_BASE, LIST_STRIDE or DESC_BASE while
   BUSY changes nothing, sets ERR_SETUP and ends with ``cfg_err``. The registers
   therefore hold still through a pass, drain included.
@@ -137,6 +140,11 @@ Event                        Outcome
 ``rst_n`` low                every gclk register to its reset value, the
                              registers above included; ``tri_ready``,
                              ``l2_wr_valid`` and ``l2_link_up`` low; credits 0.
+                             The first gclk edge after ``rst_n`` falls resets
+                             every register, so no word or credit is taken
+                             after it. The fall must come at least one gclk
+                             period before that edge, and an edge sooner after
+                             it may reset part of the registers.
                              The domain stays in reset for at least 32 gclk
                              cycles after the synchronizer releases it.
                              ``l2_link_up`` rises one cycle after that.

@@ -271,6 +271,11 @@ tclk       10.0 ns capture, 2.5 ns     every register in the test modes
 - The gclk domain's reset is held for at least 32 gclk cycles (29 ns) after the
   synchronizer releases it, so that the cfg side, which samples it through a
   two-flop synchronizer on cfg_clk, sees every gclk reset, even a pulse of one cycle.
+  The hold register only stretches the release: the synchronizer's output joins it
+  (``reset_in | holding``), so the first gclk edge after ``rst_n`` falls resets every
+  register. The path from each reset pin through its synchronizer's set and clear
+  pins to every register of the domain is bounded to one gclk period, so ``rst_n``
+  must fall at least that long before the edge that is to reset everything.
 
 Shift timing
 ------------

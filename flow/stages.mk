@@ -133,6 +133,13 @@ check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/check_reset_x.py --netlist $(PD_DIR)/8_final.v --work $(CHECK_DIR)/reset_x
 
+# The edge checks simulate the RTL: the first gclk edge after rst_n falls, and STATUS read on every edge
+# across the end of a pass and of BIST.
+.PHONY: check-edges
+check-edges:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_edges.py --work $(CHECK_DIR)/edges
+
 # The shift group check simulates the RTL in RTL_DIR. It has no prerequisite, so that a planted fault is
 # checked as it stands.
 RTL_DIR ?= rtl
@@ -199,7 +206,7 @@ check-synchronizers-faults: $(PD_DIR)/8_final.odb
 # All checks run, each to its end, and the target fails if any of them did.
 checks:
 	@failed=0; \
-	for check in $(LAYOUT_CHECKS) spares-faults synchronizers-faults reset-x scan-shift mean-arrival-faults; do \
+	for check in $(LAYOUT_CHECKS) spares-faults synchronizers-faults reset-x edges scan-shift mean-arrival-faults; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=$$((failed + 1)); \
 	done; \
 	echo "project checks: $$failed failed"; \

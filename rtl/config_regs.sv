@@ -118,7 +118,8 @@ module config_regs (
 
   // ACCESS DECODE
   assign write_access = take & request_write;
-  assign busy_any = busy | start_pass | start_bist;
+  // A done pulse counts as busy, so that BUSY falls on the edge that sets its done flag.
+  assign busy_any = busy | start_pass | start_bist | pass_done | bist_done;
   assign setup_index = (request_addr >= TARGET_WIDTH) & (request_addr <= DESC_BASE);
   assign unmapped = (request_addr > DROP_COUNT) | (request_write & (request_addr == DROP_COUNT));
   assign refused_start = write_access & (request_addr == CONTROL) & (request_wdata[1:0] != 2'b00)

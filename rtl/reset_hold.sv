@@ -29,7 +29,8 @@ module reset_hold (
   end
 
   // TEST BYPASS
-  // In test mode the reset pin drives the domain reset directly, so scan controls it.
-  assign reset_out = test_mode ? reset_in : holding;
+  // In test mode the reset pin drives the domain reset directly, so scan controls it. In function the
+  // input joins the hold, so that the reset asserts on the first edge and only its release waits.
+  assign reset_out = test_mode ? reset_in : (reset_in | holding);
 
 endmodule

@@ -40,9 +40,9 @@ scheme = "synchroniser"
 from = ["u_reset_hold.holding$*"]
 reason = "the gclk domain reset, held for 32 gclk cycles so that cfg_clk always samples it"
 
-# reset_hold passes its input straight through in test mode; synthesis built that
-# select so that the synchronized gclk reset still reaches the cfg side's
-# synchronizer in function too. It carries only the domain reset there.
+# reset_hold joins its input to the hold, so that the reset asserts on the first
+# edge, and the synchronized gclk reset reaches the cfg side's synchronizer through
+# that term. It carries only the domain reset there.
 [[crossing]]
 scheme = "reset"
 from = ["u_gclk_reset_sync.u_second"]
