@@ -41,6 +41,7 @@ Triangle port
 =============
 
 A word moves on each gclk edge with ``tri_valid`` and ``tri_ready`` both high.
+Until a word is taken, the source may change ``tri_data`` or lower ``tri_valid``.
 ``tri_ready`` is low in reset, while no pass runs, during the 72-cycle clear at pass
 start, and from the end-of-pass word to the next start. It rises on the 77th gclk
 edge after the cfg_clk edge that takes START_PASS: two synchronizer edges, one
@@ -48,7 +49,7 @@ decode edge, one sequencer edge, the 72-cycle clear and one register. The word f
 specification (Formats). The throughput is one triangle per cycle when a triangle
 touches one coarse bin, at most four fine bins and no bank twice; each further
 coarse bin, and each further cycle the crossbar needs for a bank taken twice or for
-more than four hits, costs one cycle.
+more than four hits, costs at most one cycle.
 
 L2 port
 =======
@@ -77,7 +78,9 @@ Register port
 The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 and holds them until ``cfg_ack`` rises. ``cfg_rdata`` and ``cfg_err`` are valid while
 ``cfg_ack`` is high. The master then lowers ``cfg_req`` and the block lowers
-``cfg_ack``. A new request may start once ``cfg_ack`` is low. While both domains are
+``cfg_ack`` on the first cfg_clk edge that finds ``cfg_req`` low. A new request may
+start once ``cfg_ack`` is low. The block is idle once ``cfg_ack`` is low, apart from
+the waits after a reset that the Resets table gives. While both domains are
 out of reset and gclk runs at 909 ps or 833 ps, the block takes a request on the
 first cfg_clk edge that finds ``cfg_req`` high while it is idle, and raises
 ``cfg_ack`` on the third cfg_clk edge after that one. ``cfg_err`` is 1 when
@@ -112,7 +115,8 @@ read bit 7 as 0.
   BUSY changes nothing, sets ERR_SETUP and ends with ``cfg_err``. The registers
   therefore hold still through a pass, drain included.
 - START_PASS clears PASS_DONE, OVERFLOW, SATURATED and DROP_COUNT; PASS_DONE rises
-  with the last descriptor's write. A refused START_PASS clears nothing. START_BIST
+  with the last descriptor's write or, for a target of zero width or height, when
+  the drain ends. A refused START_PASS clears nothing. START_BIST
   clears BIST_DONE and BIST_FAIL.
 - Other indices, and a write to DROP_COUNT: a write
   is ignored, a read returns 0, and both end with ``cfg_err``. A write to CONTROL
@@ -151,7 +155,8 @@ Event                        Outcome
 ``rst_n`` during a transfer  the cfg side sees the gclk reset and completes the
                              transfer with ``cfg_ack`` and ``cfg_err`` (``cfg_err``
                              may also rise while ``cfg_ack`` is already high and
-                             ``cfg_req`` has not yet fallen); a write
+                             ``cfg_req`` has not yet fallen, and ``cfg_rdata``
+                             then reads 0); a write
                              that was in flight may or may not have acted
                              before the reset, and the reset clears it anyway.
                              New requests wait, without an acknowledge, until
@@ -159,15 +164,22 @@ Event                        Outcome
                              during that time is served once afterwards.
 after a gclk reset           the gclk side takes a request only after it has
                              seen the request low, so a transfer from before
-                             the reset is never applied twice.
+                             the reset is never applied twice. The block is
+                             idle from the third cfg_clk edge after
+                             ``l2_link_up`` rises.
 ``cfg_rst_n`` low            the cfg side to idle, ``cfg_ack`` and ``cfg_err``
                              low; the gclk side keeps its registers and any
-                             pass runs on. A request held across the reset is
-                             taken as a new request after it. The cfg side
-                             stays in reset on the first two cfg_clk edges
+                             pass runs on. A transfer that the reset ends may
+                             or may not have acted. A request held across the
+                             reset is taken as a new request after it. The cfg
+                             side stays in reset on the first two cfg_clk edges
                              after ``cfg_rst_n`` rises, so such a request is
                              taken on the third edge and acknowledged on the
-                             sixth.
+                             sixth. After a pulse that no cfg_clk edge sees low
+                             and that ends a transfer after its take edge and
+                             before its acknowledge, the next request, held or
+                             new, is taken on the fourth edge and acknowledged
+                             on the seventh.
 ===========================  ================================================
 
 The first access after either reset ends is served normally. The first triangle

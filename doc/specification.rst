@@ -77,7 +77,7 @@ The box gives the fine range fx = xmin/128 .. xmax/128 and fy = ymin/128 ..
 ymax/128. The render target gives tw = ceil(width/128) and th = ceil(height/128),
 each limited to 32 and 18. The range is clipped to fx < tw and fy < th. A triangle
 whose clipped range is empty, or whose box has xmin > xmax or ymin > ymax, hits
-nothing and takes one walker cycle. Coarse bins are 4x4 fine bins, cx = fx/4 and
+nothing and costs at most one cycle at the port. Coarse bins are 4x4 fine bins, cx = fx/4 and
 cy = fy/4, at most 8x5.
 
 The bin number is 32*fy + fx for every target size, 0 to 575. It sets the list and
@@ -113,6 +113,7 @@ batch count before a batch is its index in the region, so the record goes to
 from LIST_BASE. A batch whose index is 2^R or more is dropped, counted in DROP_COUNT
 and still counted in the bin's batch count, so the descriptor shows the overflow.
 Descriptors go to ``DESC_BASE + bin``, a table of 576 * 16 = 9,216 bytes.
+Record and descriptor addresses wrap at 2^28.
 
 Record (128 bits): slots 0 to 3 in bits 63:0 (slot *k* in bits 16k+15:16k), the
 bin number in 73:64, the valid count (1 to 4) in 76:74, zero above. Slots beyond
@@ -346,7 +347,9 @@ Latency
 -------
 
 Ten cycles from the acceptance edge to the edge that samples ``l2_wr_valid`` (the
-testbench's latency run), against the limit of 14. Four cycles are spent to the
+testbench's latency run), against the limit of 14. The limit of 14 applies without
+contention, that is with no other triangle or batch ahead of it in the block and a
+credit at hand. Four cycles are spent to the
 crossbar output, one in the append decision, one to the grant and macro read, and
 three to the output register.
 
