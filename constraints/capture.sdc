@@ -5,8 +5,9 @@ set_clock_uncertainty -hold 8 [get_clocks tclk]
 
 # MODE
 # Capture: the clock multiplexers pass tclk to both domains, and the scan flops take their functional inputs.
+# scan_en is left free here, so that its rise into the first shift edge and its fall into the capture edge
+# are timed. Shift holds it at 1, where the scan flops' functional data checks do not apply.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -46,6 +47,11 @@ set_output_delay -clock tclk -min 0 [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
 # SCAN PORTS
 set_input_delay -clock tclk -max 1100 [get_ports {scan_in[*]}]
 set_input_delay -clock tclk -min 0 [get_ports {scan_in[*]}]
+# scan_en changes 1.1 ns after a tclk edge and must settle by the next edge at the shift rate, 2.5 ns
+# later, both before the first shift edge and before the capture edge. In the capture clock's 10 ns
+# period that is an input delay of 10 - 2.5 + 1.1 = 8.6 ns, which leaves the block 1.4 ns.
+set_input_delay -clock tclk -max 8600 [get_ports scan_en]
+set_input_delay -clock tclk -min 0 [get_ports scan_en]
 set_output_delay -clock tclk -max 1100 [get_ports {scan_out[*]}]
 set_output_delay -clock tclk -min 0 [get_ports {scan_out[*]}]
 

@@ -50,8 +50,12 @@ set_output_delay -clock cfg_clk -max 2500 [get_ports {cfg_ack cfg_err cfg_rdata[
 set_output_delay -clock cfg_clk -min 0 [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
 
 # RESETS
-# Both resets are asynchronous at the pins and reach only the reset synchronizers' set and clear pins.
-# Their delay is bounded to one gclk period; removal is the synchronizers' job, so hold is not timed.
+# Each reset pin asserts its domain reset through the set and clear pins of its synchronizer, so the pin
+# reaches every register of the domain. That delay is bounded to one gclk period, so that a fall at least
+# that long before an edge resets every register on it. The timer follows a path through a set or clear
+# pin only with the setting below. The fall is unrelated to any clock and the release is the
+# synchronizers' job, so hold is not timed.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

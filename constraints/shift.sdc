@@ -29,3 +29,9 @@ set_input_delay -clock tclk -max 1100 $data_inputs
 set_input_delay -clock tclk -min 0 $data_inputs
 set_output_delay -clock tclk -max 1100 [all_outputs]
 set_output_delay -clock tclk -min 0 [all_outputs]
+
+# RESET SYNCHRONIZERS
+# In test mode each reset pin drives its domain reset directly and the second synchronizer stage is
+# bypassed, so its release against tclk decides nothing. Padding the pin for that removal check would
+# slow the reset's assertion through the same clear pin in function. The first stage keeps the check.
+set_false_path -hold -to [get_pins {u_gclk_reset_sync.u_second/RESETN u_cfg_reset_sync.u_second/RESETN}]

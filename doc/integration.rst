@@ -117,14 +117,24 @@ L2 writes   ``l2_*``               455 ps    417 ps    gclk mean arrival (tclk m
                                                        in capture)
 Registers   ``cfg_*``              2.5 ns    2.5 ns    cfg_clk at the pin (tclk in      4 fF
                                                        capture)
-Scan        ``scan_in``,           1.1 ns    1.1 ns    tclk at the pin                  4 fF
+Scan        ``scan_en``,           1.1 ns    1.1 ns    tclk at the pin                  4 fF
+            ``scan_in``,
             ``scan_out``
 Resets      ``rst_n``,             909 ps    833 ps    none (a maximum delay, hold
             ``cfg_rst_n``                              not timed)
 ==========  =====================  ========  ========  ===============================  ======
 
 Every input is driven by ``BUFx4_ASAP7_75t_R``. In shift every port has 1.1 ns on
-tclk at the pin. ``test_mode`` and ``scan_en`` are static in each mode.
+tclk at the pin. ``test_mode`` is static in each mode. ``scan_en`` must settle within
+1.1 ns of a tclk edge at the pin, that is 1.4 ns before the next edge at the 2.5 ns shift
+period, both when it rises before the first shift edge and when it falls before the
+capture edge, and it must not change before the edge itself. Capture mode times it so,
+in the layout's repairs and in sign-off.
+
+``rst_n`` must fall at least one gclk period (909 ps, or 833 ps at 1.2 GHz) before the
+gclk edge that is to reset every register. An edge that comes sooner after the fall may
+reset only part of them, and the next edge resets all of them, so no word or credit is
+taken after that edge.
 
 The L2 slice must grant credits only while ``l2_link_up`` is high, and never more than
 32 outstanding. A gclk reset takes every credit away.

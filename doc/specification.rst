@@ -244,8 +244,11 @@ tclk       10.0 ns capture, 2.5 ns     every register in the test modes
 =========  ==========================  ===============================================
 
 - Modes ``func``, ``capture`` and ``shift``. ``test_mode`` is 0 in func and 1 in
-  both test modes; ``scan_en`` is 1 only in shift. Each mode's SDC fixes both by case
-  analysis. There are no generated clocks.
+  both test modes; ``scan_en`` is 1 only in shift. Each mode's SDC fixes ``test_mode``
+  by case analysis, and ``scan_en`` in func and shift. Capture leaves ``scan_en`` free
+  and times it as a tclk input that settles 1.4 ns before the next tclk edge (1.1 ns
+  of the 2.5 ns shift period is the tester's), which covers both its rise before the
+  first shift edge and its fall before the capture edge. There are no generated clocks.
 - Two ``clock_mux`` instances select tclk in place of gclk and of cfg_clk when
   ``test_mode`` is 1.
 - Every register sits behind a ``clock_gate`` (ICG). Its functional enable is the
