@@ -239,7 +239,9 @@ repair_timing -setup -setup_margin 10
 # Hold repair may take the kit's delay cells, which the general list bars with the other xp cells.
 # They cost about half the buffers and area of plain buffers for the same delay.
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
+# Only the ends under the margin are mended. Padding those that met it as well took about 3,000 more hold
+# cells in trial-05.
+repair_hold_misses 5
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -14,35 +14,59 @@ report_tns -min -digits 1
 
 # MEAN CLOCK ARRIVAL
 # The neighbours balance to the flops' mean gclk arrival that the integration notes publish, 260.4 ps at
-# SS, and the tree's latency moves by about 10 ps between placements (pd-12 +2.5 ps, pd-13c +13.9 ps).
-# The cells on the path that every flop shares take the SLVT flavour one level at a time, the root
-# buffer, then the port buffer, then the level below the root, until the mean at SS is within 2.5 ps of
-# the figure. A flavour keeps the footprint and the pins, so nothing moves and no wire changes. The mean
-# is taken over every fourth flop, as the mean of early and late arrival.
-set published_arrival 260.4
+# SS and 157.9 ps at FF, each to be held within 5 ps, and the tree's latency moves by 10 to 20 ps between
+# placements (pd-12 +2.5 ps, pd-13c +13.9 ps, trial-05's t4 +22.6 ps at SS). The clock buffers take the
+# SLVT flavour one tree level at a time from the top, the root buffer, then the port buffer, then each
+# level of buffers below the root, while the larger of the two misses shrinks. The flavour gains about
+# twice as much at SS as at FF, so the step that overshoots at SS keeps only the share of its cells that
+# brings both misses level. A flavour keeps the footprint and the pins, so nothing moves and no wire
+# changes. The mean is taken over every fourth flop, as the mean of early and late arrival.
+set published_arrival [dict create slow 260.4 fast 157.9]
 proc mean_gclk_arrival {} {
-  set total 0.0
-  set count 0
-  set index 0
-  foreach pin [all_registers -clock gclk -rise_clock gclk -edge_triggered -clock_pins] {
-    if {[incr index] % 4} {
-      continue
+  set means {}
+  foreach scene {slow fast} {
+    set total 0.0
+    set count 0
+    set index 0
+    foreach pin [all_registers -clock gclk -rise_clock gclk -edge_triggered -clock_pins] {
+      if {[incr index] % 4} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+      if {[regexp {\(gclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+      }
     }
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    if {[regexp {\(gclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2.0}]
-      incr count
+    if {$count == 0} {
+      error "no gclk arrival at any flop"
     }
+    dict set means $scene [expr {$total / $count}]
   }
-  if {$count == 0} {
-    error "no gclk arrival at any flop"
-  }
-  return [expr {$total / $count}]
+  return $means
+}
+
+proc arrival_miss {means} {
+  global published_arrival
+  return [expr {max(abs([dict get $means slow] - [dict get $published_arrival slow]),
+                    abs([dict get $means fast] - [dict get $published_arrival fast]))}]
 }
 
 proc single_load {net} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc buffer_loads {insts} {
+  set loads {}
+  foreach inst $insts {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  return $loads
 }
 
 set gclk_net [[$block findBTerm gclk] getNet]
@@ -52,25 +76,46 @@ set root_buffer [single_load [[$gclk_mux findITerm Y] getNet]]
 if {$port_buffer eq "" || $root_buffer eq "" || ![regexp {^BUF} [[$root_buffer getMaster] getName]]} {
   error "the gclk root path is not port buffer, multiplexer and root buffer"
 }
-set trunk {}
-foreach iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-    lappend trunk [$iterm getInst]
+set means [mean_gclk_arrival]
+puts [format "eco: mean gclk arrival %.1f ps at SS and %.1f ps at FF, against %.1f and %.1f" \
+  [dict get $means slow] [dict get $means fast] [dict get $published_arrival slow] [dict get $published_arrival fast]]
+set steps [list [list $root_buffer] [list $port_buffer]]
+set level [list $root_buffer]
+while {[arrival_miss $means] > 1.0} {
+  if {$steps eq {}} {
+    set level [buffer_loads $level]
+    if {$level eq {}} {
+      break
+    }
+    lappend steps $level
   }
-}
-set arrival [mean_gclk_arrival]
-puts [format "eco: mean gclk arrival at SS %.1f ps against %.1f" $arrival $published_arrival]
-foreach step [list [list $root_buffer] [list $port_buffer] $trunk] {
-  if {$arrival - $published_arrival <= 2.5} {
-    break
-  }
+  set steps [lassign $steps step]
+  set original {}
   foreach inst $step {
-    set master [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL]
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    set master [[$inst getMaster] getName]
+    lappend original $master
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
   }
-  set arrival [mean_gclk_arrival]
-  puts [format "eco: %d root path cells to SLVT (%s), mean gclk arrival at SS %.1f ps" [llength $step] \
-    [[lindex $step 0] getName] $arrival]
+  set before $means
+  set means [mean_gclk_arrival]
+  set kept [llength $step]
+  if {[arrival_miss $means] >= [arrival_miss $before]} {
+    set gain 0.0
+    set miss 0.0
+    foreach scene {slow fast} {
+      set gain [expr {$gain + [dict get $before $scene] - [dict get $means $scene]}]
+      set miss [expr {$miss + [dict get $before $scene] - [dict get $published_arrival $scene]}]
+    }
+    set kept [expr {$gain > 0 ? max(0, min($kept, round($kept * $miss / $gain))) : 0}]
+    for {set index $kept} {$index < [llength $step]} {incr index} {
+      [lindex $step $index] swapMaster [[ord::get_db] findMaster [lindex $original $index]]
+    }
+    set means [mean_gclk_arrival]
+    set steps {}
+    set level {}
+  }
+  puts [format "eco: %d of %d clock buffers to SLVT (%s), mean gclk arrival %.1f ps at SS and %.1f ps at FF" \
+    $kept [llength $step] [[lindex $step 0] getName] [dict get $means slow] [dict get $means fast]]
 }
 
 # SNAPSHOT
@@ -101,17 +146,6 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-
-# The scan enable tree is kept from the timing repairs, which see scan_en as a constant. Its second level
-# of BUFx4 drove up to 24 first-level buffers across the die with 0.39 ns of slew against 0.32, so those
-# buffers take the x12 drive.
-foreach inst [$block getInsts] {
-  if {[string match scan_en_buffer_2_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-    $inst setDoNotTouch 1
-  }
-}
 
 # Every port that switches sees a buffer of its own, so that the block's pin timing does not hang on
 # the logic behind it. The credit input and the scan outputs were wired straight to their logic.

@@ -43,8 +43,11 @@ foreach mode {capture shift} {
 # With scan_en held at 1 every scan flop takes SI. The sign-off timer finds no path from a
 # functional input to a D pin in shift (an exception on them matched nothing there), but the layout's
 # timer times those pins all the same: 554 hold misses down to -261 ps in the trial, which cost 1,180
-# hold cells and 11 ps of functional setup. So the layout alone drops that hold check.
+# hold cells and 11 ps of functional setup. So the layout alone drops that hold check. The reset pins
+# reach the D pins through the reset tree in the same way, and cells padded there slowed the reset's
+# assertion in function.
 set_mode shift
-set functional_inputs [get_ports {tri_valid tri_data[*] l2_credit cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set functional_inputs [get_ports {tri_valid tri_data[*] l2_credit cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
+  rst_n cfg_rst_n}]
 set_false_path -hold -from $functional_inputs -to [all_registers -data_pins]
 set_mode func

@@ -1,6 +1,7 @@
 set scan_chain_count 16
 set scan_group_count 4
 set scan_en_fanout 24
+set scan_en_delay_stages 4
 
 # NETLIST WALKING
 proc driver_iterm {net} {
@@ -77,6 +78,15 @@ proc flop_output {inst} {
   foreach name {QN Q} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && $iterm ne ""} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
       return $iterm
     }
   }
@@ -245,7 +255,7 @@ proc swap_scan_flops {} {
 
 # SHIFT GROUPS, CHAINS AND SCAN ENABLE
 proc stitch_scan_chains {chain_file} {
-  global scan_chain_count scan_group_count scan_en_fanout
+  global scan_chain_count scan_group_count scan_en_fanout scan_en_delay_stages
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -405,8 +415,11 @@ proc stitch_scan_chains {chain_file} {
     $se connect $shift_net($group_of($gate))
   }
 
-  # Chains: each group's flops in a serpentine over the die, cut into four
-  # chains whose lengths differ by one flop at most.
+  # Chains: each group's clock gates in a serpentine over the die, each gate's
+  # flops in a serpentine among themselves, cut into four chains whose lengths
+  # differ by one flop at most. A link between flops of two gates carries the
+  # skew between their branches, and ordered by flop alone such links took most
+  # of the scan hold buffers.
   set test_mode [[$block findBTerm test_mode] getNet]
   set first_flop [lindex [dict values $gates] 0 0]
   regexp {_ASAP7_75t_(\w+)$} [[$first_flop getMaster] getName] -> flavour
@@ -417,17 +430,30 @@ proc stitch_scan_chains {chain_file} {
   puts $listing "# Scan data enters at SI and leaves at QN, so each flop inverts the data;"
   puts $listing "# scan_out\[chain\] is the last QN and test_mode."
   for {set g 0} {$g < $scan_group_count} {incr g} {
-    set items {}
+    set column [expr {$core_width / 16.0}]
+    set gate_items {}
     foreach {gate flops} $gates {
       if {$group_of($gate) != $g} {
         continue
       }
+      set sum_x 0
+      set sum_y 0
       foreach flop $flops {
+        lassign [inst_centre $flop] x y
+        set sum_x [expr {$sum_x + $x - [$core xMin]}]
+        set sum_y [expr {$sum_y + $y - [$core yMin]}]
+      }
+      lappend gate_items [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $gate]
+    }
+    set ordered {}
+    foreach gate_item [serpentine $gate_items $column] {
+      set items {}
+      foreach flop [dict get $gates [lindex $gate_item 2]] {
         lassign [inst_centre $flop] x y
         lappend items [list [expr {$x - [$core xMin]}] [expr {$y - [$core yMin]}] $flop]
       }
+      lappend ordered {*}[serpentine $items $column]
     }
-    set ordered [serpentine $items [expr {$core_width / 16.0}]]
     set total [llength $ordered]
     set start 0
     for {set c 0} {$c < $chains_per_group} {incr c} {
@@ -477,57 +503,126 @@ proc stitch_scan_chains {chain_file} {
   }
   close $listing
 
-  # Scan enable tree
-  # Placement repairs would rebuild the tree into long chains of buffers,
-  # since scan_en is constant in function, so its buffers and nets are kept.
+  # Scan enable trees
+  # Placement repairs would rebuild the trees into long chains of buffers, since scan_en is constant in
+  # function, so their cells and nets are kept. Synthesis' repeaters on scan_en give way to two trees,
+  # one for the loads that take scan_en, the scan flops' SE pins among them, and one behind an inverter
+  # for the loads that take its complement.
   set scan_en [[$block findBTerm scan_en] getNet]
-  set loads {}
+  set true_loads {}
   foreach {gate flops} $gates {
     foreach flop $flops {
-      lappend loads [$flop findITerm SE]
+      lappend true_loads [$flop findITerm SE]
     }
   }
-  set buffer_master [$db findMaster BUFx4_ASAP7_75t_$flavour]
-  set kept {}
-  set level 0
-  while {[llength $loads] > $scan_en_fanout} {
-    set items {}
-    foreach iterm $loads {
-      lassign [inst_centre [$iterm getInst]] x y
-      lappend items [list [expr {$x - [$core xMin]}] [expr {$y - [$core yMin]}] $iterm]
-    }
-    set ordered [serpentine $items [expr {$core_width / sqrt([llength $loads] / $scan_en_fanout)}]]
-    set next {}
-    set index 0
-    for {set start 0} {$start < [llength $ordered]} {incr start $scan_en_fanout} {
-      set cluster [lrange $ordered $start [expr {$start + $scan_en_fanout - 1}]]
-      set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
-      set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
-      lappend kept $buffer $net
-      [$buffer findITerm Y] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach item $cluster {
-        set iterm [lindex $item 2]
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-        }
-        $iterm connect $net
-        set sum_x [expr {$sum_x + [lindex $item 0]}]
-        set sum_y [expr {$sum_y + [lindex $item 1]}]
+  set inverted_loads {}
+  set repeaters {}
+  set pending [list [list $scan_en 0]]
+  while {$pending ne {}} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
       }
-      set count [llength $cluster]
-      $buffer setLocation [expr {[$core xMin] + $sum_x / $count}] [expr {[$core yMin] + $sum_y / $count}]
-      $buffer setPlacementStatus PLACED
-      lappend next [$buffer findITerm A]
-      incr index
+      set inst [$iterm getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        lappend repeaters $inst
+        set odd [regexp {INV} [[$inst getMaster] getName]]
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {$inverted ^ $odd}]]
+        }
+      } elseif {$inverted} {
+        lappend inverted_loads $iterm
+      } else {
+        lappend true_loads $iterm
+      }
     }
-    puts "Scan: scan_en tree level $level, $index buffers"
-    set loads $next
-    incr level
   }
-  foreach iterm $loads {
-    $iterm connect $scan_en
+  foreach iterm [concat $true_loads $inverted_loads] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  foreach inst $repeaters {
+    set net [[output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "Scan: [llength $repeaters] repeaters of synthesis removed from scan_en, [llength $true_loads] loads\
+    take it and [llength $inverted_loads] its complement"
+
+  # The tester may change scan_en as early as the tclk edge at the pin, and its loads are clocked about
+  # 200 ps after that edge at FF, so the trees hang on a chain of delay cells at the pin, ended by a strong
+  # buffer for the long wires to the trees' tops. The setup budget of 1.4 ns leaves room for it.
+  set pin_box [[$block findBTerm scan_en] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set kept {}
+  set root $scan_en
+  for {set stage 0} {$stage <= $scan_en_delay_stages} {incr stage} {
+    set cell_name [expr {$stage < $scan_en_delay_stages ? "HB4xp67" : "BUFx12f"}]
+    set cell [odb::dbInst_create $block [$db findMaster ${cell_name}_ASAP7_75t_$flavour] "scan_en_delay_$stage"]
+    set net [odb::dbNet_create $block "scan_en_delayed_$stage"]
+    [$cell findITerm A] connect $root
+    [$cell findITerm Y] connect $net
+    $cell setLocation $pin_x [expr {[$core yMin] + $stage * $dbu}]
+    $cell setPlacementStatus PLACED
+    lappend kept $cell $net
+    set root $net
+  }
+  set inverter [odb::dbInst_create $block [$db findMaster INVx8_ASAP7_75t_$flavour] "scan_en_inverter"]
+  set inverted_root [odb::dbNet_create $block "scan_en_inverted"]
+  [$inverter findITerm A] connect $root
+  [$inverter findITerm Y] connect $inverted_root
+  $inverter setLocation $pin_x [expr {[$core yMin] + ($scan_en_delay_stages + 1) * $dbu}]
+  $inverter setPlacementStatus PLACED
+  lappend kept $inverter $inverted_root
+
+  foreach {loads tree_root prefix} [list $true_loads $root scan_en $inverted_loads $inverted_root scan_en_inverted] {
+    set level 0
+    while {[llength $loads] > $scan_en_fanout} {
+      set items {}
+      foreach iterm $loads {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend items [list [expr {$x - [$core xMin]}] [expr {$y - [$core yMin]}] $iterm]
+      }
+      set ordered [serpentine $items [expr {$core_width / sqrt([llength $loads] / $scan_en_fanout)}]]
+      # A top-level BUFx4 drove up to 24 buffers across the die with 0.39 ns of slew against 0.32, so the
+      # top level takes the x12 drive.
+      set count [expr {([llength $ordered] + $scan_en_fanout - 1) / $scan_en_fanout}]
+      set drive [expr {$count <= $scan_en_fanout ? "BUFx12f" : "BUFx4"}]
+      set buffer_master [$db findMaster ${drive}_ASAP7_75t_$flavour]
+      set next {}
+      set index 0
+      for {set start 0} {$start < [llength $ordered]} {incr start $scan_en_fanout} {
+        set cluster [lrange $ordered $start [expr {$start + $scan_en_fanout - 1}]]
+        set buffer [odb::dbInst_create $block $buffer_master "${prefix}_buffer_${level}_$index"]
+        set net [odb::dbNet_create $block "${prefix}_tree_${level}_$index"]
+        lappend kept $buffer $net
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $cluster {
+          [lindex $item 2] connect $net
+          set sum_x [expr {$sum_x + [lindex $item 0]}]
+          set sum_y [expr {$sum_y + [lindex $item 1]}]
+        }
+        set count [llength $cluster]
+        $buffer setLocation [expr {[$core xMin] + $sum_x / $count}] [expr {[$core yMin] + $sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        lappend next [$buffer findITerm A]
+        incr index
+      }
+      puts "Scan: $prefix tree level $level, $index buffers"
+      set loads $next
+      incr level
+    }
+    foreach iterm $loads {
+      $iterm connect $tree_root
+    }
   }
   global_connect
   foreach object $kept {
