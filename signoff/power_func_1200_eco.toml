@@ -1,0 +1,7 @@
+include = ["signoff/knysna_bin_1200_eco.toml", "signoff/power_func.limits.toml", "signoff/power_sources.toml"]
+
+# The sustained small-triangle workload of the testbench gives the activity, with gclk at 833 ps.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
