@@ -31,7 +31,15 @@ set_output_delay -clock tclk -max 1100 [all_outputs]
 set_output_delay -clock tclk -min 0 [all_outputs]
 
 # RESET SYNCHRONIZERS
-# In test mode each reset pin drives its domain reset directly and the second synchronizer stage is
-# bypassed, so its release against tclk decides nothing. Padding the pin for that removal check would
-# slow the reset's assertion through the same clear pin in function. The first stage keeps the check.
-set_false_path -hold -to [get_pins {u_gclk_reset_sync.u_second/RESETN u_cfg_reset_sync.u_second/RESETN}]
+# In test mode each reset pin drives its domain reset directly and both synchronizer stages are
+# bypassed, so the edge on which they take a change of the pin decides nothing. Padding the pin for
+# those checks slowed the reset's assertion in function, which passes the same set and clear pins, and
+# in capture, which shares their wire (trial-05).
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] \
+  -to [get_pins {u_gclk_reset_sync.u_first/SETN u_gclk_reset_sync.u_second/RESETN u_gclk_reset_sync.u_second/D
+                 u_cfg_reset_sync.u_first/SETN u_cfg_reset_sync.u_second/RESETN u_cfg_reset_sync.u_second/D}]
+# The cfg side samples the gclk domain reset, which is rst_n itself in test mode, through a two-flop
+# synchronizer. In shift the registers that read its output hold their scan inputs, so the edge on
+# which its first stage takes a change decides nothing, and padding the reset tree for it would slow
+# the reset's assertion in function.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_cfg_port.u_sync.g_bit[1].u_first/D}]

@@ -43,11 +43,17 @@ foreach mode {capture shift} {
 # With scan_en held at 1 every scan flop takes SI. The sign-off timer finds no path from a
 # functional input to a D pin in shift (an exception on them matched nothing there), but the layout's
 # timer times those pins all the same: 554 hold misses down to -261 ps in the trial, which cost 1,180
-# hold cells and 11 ps of functional setup. So the layout alone drops that hold check. The reset pins
-# reach the D pins through the reset tree in the same way, and cells padded there slowed the reset's
-# assertion in function.
+# hold cells and 11 ps of functional setup. So the layout alone drops that hold check at the scan flops'
+# D pins. The reset pins reach those pins through the reset tree in the same way, and cells padded there
+# slowed the reset's assertion in function. The synchronizers' pins keep their checks, as in sign-off.
 set_mode shift
 set functional_inputs [get_ports {tri_valid tri_data[*] l2_credit cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
   rst_n cfg_rst_n}]
-set_false_path -hold -from $functional_inputs -to [all_registers -data_pins]
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+set_false_path -hold -from $functional_inputs -to $scan_data_pins
+# Past each synchronizer's bypass the reset also reaches the clock gates' enables, which scan_en holds
+# in shift. The sign-off timer finds no hold path there, and the check is dropped so that no repair
+# pads the wire that the reset's assertion uses in function and capture (trial-05).
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] \
+  -through [get_pins {u_gclk_reset_sync.u_bypass/Y u_cfg_reset_sync.u_bypass/Y}]
 set_mode func
