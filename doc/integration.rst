@@ -219,17 +219,18 @@ on its scan input.
 Placement and power
 ===================
 
-The block's centre must lie on a VDD bump of the chip's array. The bumps of each rail
-are on a 50 um pitch, and the VSS array is offset from the VDD array by 25 um in x and
-in y. In block coordinates the VDD bumps are at x = 99.036 + 50 i um and
-y = 70.740 + 50 j um, and the VSS bumps 25 um further in both.
+The block's centre must lie on a VDD bump of the chip's array. Both rails share that
+array: its sites are 50 um apart in x and y, and VDD and VSS alternate from site to
+site in both directions. In block coordinates the site at x = 99.036 + 50 i um and
+y = 70.740 + 50 j um is VDD when i + j is even and VSS when it is odd. Seven VDD and
+eight VSS bumps then fall over the block, six of them half beyond its west and east
+edges (x = -0.964 and 199.036 um).
 
 Each bump has a 16 um pad, which feeds the block's M9 straps of its net that cross it,
-at their crossings with the M8 straps of the same net. These points are the sources of
-the IR analysis. The grid is release 1.1's, and the M8 and M9 straps of pd-09 are
-those of pd-05, so the sources are the 88 points under 15 VDD bumps and 72 under 12 VSS
-bumps that ``make power-sources`` gave on pd-05. M8 and M9 carry only power inside
-the block, and its signals stay on M1 to M7.
+at their crossings with the M8 straps of the same net. These 45 VDD and 42 VSS points
+are the sources of the IR analysis (``make power-sources``, committed as
+``signoff/power_sources.toml``). M8 and M9 carry only power inside the block, and its
+signals stay on M1 to M7.
 
 Another phase of the array moves the drop, since fewer bumps can fall over the block
 and the worst cell can lie further from its nearest bump. No run measured the drop at

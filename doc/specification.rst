@@ -312,12 +312,14 @@ Power
 =====
 
 The grid runs from M1 and M2 rails through M5, M6 and M7 straps to M8 and M9
-straps, with a macro grid on M5 over the macros' M4 supply pins. The bump array has
-a 50 um pitch for each rail. The VDD array is centred on the die and the VSS array
-is offset by 25 um in x and y; the block is placed with its centre on a VDD bump
-(see the integration notes). Each bump feeds the M9 straps that cross its 16 um pad,
-and those points are the power sources for IR analysis. The requirement is 3% of
-static drop per rail at 1.25 times the workload's power, that is 2.4% at the
+straps, with a macro grid on M5 over the macros' M4 supply pins. The M8 and M9
+straps are 2 um wide and 1 um apart, the densest mesh that the wide-metal spacing
+rule allows. Both rails share one bump array of 50 um pitch, VDD and VSS on
+alternate sites, and the block is placed with its centre on a VDD bump (see the
+integration notes), so 7 VDD and 8 VSS bumps fall over it. Each bump feeds the M9
+straps of its net under its 16 um pad at their crossings with the M8 straps of that
+net, and those points are the power sources for IR analysis. The requirement is 3%
+of static drop per rail at 1.25 times the workload's power, that is 2.4% at the
 measured power, at SS. Each macro counts 2 mW in function and 0.2 mW in shift.
 
 Sizes and margins
@@ -379,11 +381,13 @@ Power grid
 ----------
 
 The static drop limit is 3% at 1.25 times the workload's power, so 2.4% at the
-measured power. An estimate on the placed trial with assumed activity gave 0.67% on
-VDD and 0.77% on VSS. Sign-off on pd-05, with the workload's activity and the bump
-sources, gives 1.49% on VDD and 1.89% on VSS in function at 69.0 mW. The smaller
-die of the frozen outline has fewer bumps than pd-02's, which gave 1.43%. These are
-estimates, since they rest on the specification's fixed macro power.
+measured power. With the shared array the worst point is the register file
+``u_bank[5]`` in the south row, about 30 um from its nearest VDD bump, because the
+twelve register files draw most of the power. About half of its drop is the lateral
+spread in M8 and M9 from the bumps, and the rest the macro's own M5 and M6
+connection. The figures of the current layout are in the README and the run records.
+They are estimates, since they rest on the specification's fixed macro power and the
+register file's typical-only view.
 
 Shift power is taken from the testbench's shift run, over 4,400 tclk edges of random
 data after every chain has been filled end to end. The run signoff-05 gives:
