@@ -47,8 +47,13 @@ First review of the plan
    * - 4
      - Both rails on one 50 um checkerboard gave about 4.9% of drop against 2.4%.
      - serious
-     - 50 um is each rail's bump pitch, VSS offset by 25 um; dense M8 and M9 meshes.
-     - IR estimate on the placed design; sign-off ir in func and shift
+     - Both rails share one 50 um array as the requirement states, VDD and VSS
+       alternating, with the block's centre on a VDD bump (7 VDD and 8 VSS bumps over
+       the block). The M8 and M9 meshes stand at the densest that the wide-metal rule
+       allows, and the drop is measured on the routed design, not scaled from power
+       density. Releases 1.0 to 2.2 read 50 um as each rail's pitch, which gave each
+       rail about twice the bumps.
+     - IR estimate on the placed design; sign-off ir in func and shift (pd-15)
    * - 5
      - Sizing the outline from synthesis alone left out scan and routing growth.
      - moderate
@@ -545,3 +550,48 @@ whose cover is still to come say so.
        pd-11 (+8.7 ps) failed it, pd-12 passed (+2.5 ps) with the multiplexer's flavour,
        pd-13c failed again (+13.9 ps), and pd-14 passes (-0.2 ps at SS, +4.9 ps at FF) with
        the ECO stage's trim from the measured arrival (``runs/pd-13.rst``)
+
+Reset, status and scan enable
+=============================
+
+Two faults of release 2.2's RTL and two constraints weaker than the requirements were found
+after pd-14, and the layout pd-15 takes the fixes of all four together. The drop's bump map is
+row 4 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` falls between gclk edges 0 and 1 in mid-pass. The domain reset came from
+       the registered hold, so ``tri_ready`` and ``l2_link_up`` still read 1 before edge 2,
+       and the word and credit taken on edge 2 were cleared by the same edge.
+     - minor
+     - The synchronizer's output joins the hold (``reset_in | holding``). Each reset pin's
+       path through its synchronizer's set and clear pins to every register is bounded
+       to one gclk period, with the timer told to follow those arcs. Both bypassed
+       synchronizer stages drop their hold checks from the pins in shift, so that no
+       delay cell on the pins slows the assertion.
+     - ``make check-edges`` (reset_edge, 16 falls); sign-off slack in function
+   * - R2
+     - A STATUS read sampled between the edge on which the pass sequencer leaves
+       FINISHING and the next edge read BUSY 0 and PASS_DONE 0 (also BUSY 0 and
+       BIST_DONE 0 at the end of BIST).
+     - minor
+     - The done pulses count as busy, so BUSY falls on the edge that sets the flag, and a
+       start or set-up write in that cycle is refused as while BUSY.
+     - ``make check-edges`` (status_end, 70 reads each at the pass and BIST ends)
+   * - R3
+     - Every mode held ``scan_en`` constant, so no timer bounded its rise before the
+       first shift edge, its fall before the capture edge, or its trees. Freed on
+       pd-14's tree, hold missed by 128.5 ps at FF and setup by 223 ps at SS.
+     - moderate
+     - Capture times ``scan_en`` as a tclk input that settles 1.4 ns before the next
+       edge. The flow builds kept trees for it and its complement behind four delay
+       cells and a strong buffer at the pin.
+     - sign-off slack in capture (pd-15); integration notes, Ports
