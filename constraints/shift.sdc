@@ -24,22 +24,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # PORTS
 # The test controller drives and samples every port at the pin on tclk.
-set data_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {gclk cfg_clk}]]
+set data_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {gclk cfg_clk rst_n cfg_rst_n}]]
 set_input_delay -clock tclk -max 1100 $data_inputs
 set_input_delay -clock tclk -min 0 $data_inputs
 set_output_delay -clock tclk -max 1100 [all_outputs]
 set_output_delay -clock tclk -min 0 [all_outputs]
 
-# RESET SYNCHRONIZERS
-# In test mode each reset pin drives its domain reset directly and both synchronizer stages are
-# bypassed, so the edge on which they take a change of the pin decides nothing. Padding the pin for
-# those checks slowed the reset's assertion in function, which passes the same set and clear pins, and
-# in capture, which shares their wire (trial-05).
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] \
-  -to [get_pins {u_gclk_reset_sync.u_first/SETN u_gclk_reset_sync.u_second/RESETN u_gclk_reset_sync.u_second/D
-                 u_cfg_reset_sync.u_first/SETN u_cfg_reset_sync.u_second/RESETN u_cfg_reset_sync.u_second/D}]
-# The cfg side samples the gclk domain reset, which is rst_n itself in test mode, through a two-flop
-# synchronizer. In shift the registers that read its output hold their scan inputs, so the edge on
-# which its first stage takes a change decides nothing, and padding the reset tree for it would slow
-# the reset's assertion in function.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_cfg_port.u_sync.g_bit[1].u_first/D}]
+# RESETS
+# In test mode each reset pin drives its domain reset directly, and in shift that reset reaches only
+# the bypassed synchronizers and the cfg side's synchronizer of the gclk reset, whose values decide
+# nothing while every scan flop holds its scan input. The pins are asynchronous here as in the other
+# modes: their delay is bounded to the faster grade's gclk period and hold is not timed. Delay cells
+# for those hold checks had slowed the reset's assertion in function and capture, which passes the
+# same pins (trial-05).
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

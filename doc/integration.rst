@@ -125,7 +125,8 @@ Resets      ``rst_n``,             909 ps    833 ps    none (a maximum delay, ho
 ==========  =====================  ========  ========  ===============================  ======
 
 Every input is driven by ``BUFx4_ASAP7_75t_R``. In shift every port has 1.1 ns on
-tclk at the pin. ``test_mode`` is static in each mode. ``scan_en`` must settle within
+tclk at the pin, apart from the reset pins, which are asynchronous in every mode.
+``test_mode`` is static in each mode. ``scan_en`` must settle within
 1.1 ns of a tclk edge at the pin, that is 1.4 ns before the next edge at the 2.5 ns shift
 period, both when it rises before the first shift edge and when it falls before the
 capture edge, and it must not change before the edge itself. Capture mode times it so,

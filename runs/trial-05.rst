@@ -65,9 +65,11 @@ after the tree then found 548 hold ends from the reset pins in shift, where the 
 the same database finds four (the first stages' set pins and the second stages' D pins), and the
 delay cells that it put on the reset pins' shared wire slowed the assertion: -36.9 ps through
 ``u_cfg_reset_sync.u_first`` in function and -171.1 ps through the bypass in capture at 833 ps.
-Both synchronizer stages are bypassed in test mode, so the shift constraints now drop hold from the
-reset pins to them and to the cfg side's first stage of the gclk reset, and the layout drops it
-through the bypasses as well.
+Both synchronizer stages are bypassed in test mode, and the shift constraints dropped hold from the
+reset pins to them and to the cfg side's first stage of the gclk reset. The sign-off's early run in
+CI then failed its constrained group (``port_hold: 2 ports are timed against a clock for setup, with
+hold cut``), so in shift the reset pins are now asynchronous as in the other modes, bounded to
+833 ps with hold not timed. The layout drops hold through the bypasses as well.
 
 Mean arrival
 ============
