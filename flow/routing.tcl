@@ -1,7 +1,9 @@
 # ROUTING SETTINGS
 # Signals and clocks stay below M8, which with M9 carries only the supply mesh. M1 serves pin access.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# A fifth of each layer's tracks is held back for detailed routing. At a quarter, pd-15's first global
+# route went one track over on two gcell edges south of the centre, both with free tracks.
+set_global_routing_layer_adjustment M2-M7 0.20
 set_wire_rc -clock -layer M5
 
 set report_dir $pd_dir/reports
