@@ -104,16 +104,17 @@ check-mean-arrival: $(PD_DIR)/8_final.odb
 	  || { echo "FAIL mean_arrival: cannot run: the clock report failed, see $(MEAN_ARRIVAL_DIR)/report_clocks.log"; exit 2; }
 	$(PYTHON) scripts/check_mean_arrival.py --report $(MEAN_ARRIVAL_DIR)/clocks.json
 
-# The check must fail on copies of that report with the flops' mean moved by a buffer level (28 ps) at SS,
-# and by 6 ps at FF alone.
+# The check must fail on copies of that report with the flops' mean set a buffer level (28 ps) after the
+# published figure at SS, and 6 ps before it at FF alone. The copies are set from the published figures, not
+# moved from the layout's own mean, which may lie anywhere inside the band.
 check-mean-arrival-faults: check-mean-arrival
 	@missed=0; \
 	for fault in SS:28 FF:-6; do \
-	  corner=$${fault%:*}; shift=$${fault#*:}; bad=$(MEAN_ARRIVAL_DIR)/moved_$${corner}.json; \
-	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); [x.update(mean_ps=x["mean_ps"] + float(sys.argv[3])) for x in r["insertion"] if x["corner"] == sys.argv[2] and x["mode"] == "func" and x["clock"] == "gclk" and x["sinks"] == "flops"]; json.dump(r, open(sys.argv[4], "w"), indent=1)' \
+	  corner=$${fault%:*}; shift=$${fault#*:}; bad=$(MEAN_ARRIVAL_DIR)/bad_$${corner}.json; \
+	  $(PYTHON) -c 'import json, sys; sys.path.insert(0, "scripts"); from check_mean_arrival import PUBLISHED_PS; r = json.load(open(sys.argv[1])); [x.update(mean_ps=PUBLISHED_PS[sys.argv[2]] + float(sys.argv[3])) for x in r["insertion"] if x["corner"] == sys.argv[2] and x["mode"] == "func" and x["clock"] == "gclk" and x["sinks"] == "flops"]; json.dump(r, open(sys.argv[4], "w"), indent=1)' \
 	    $(MEAN_ARRIVAL_DIR)/clocks.json $$corner $$shift $$bad; \
 	  status=0; $(PYTHON) scripts/check_mean_arrival.py --report $$bad > $$bad.out || status=$$?; \
-	  $(call expect_fail,mean moved $$shift ps at $$corner,$$bad.out,$$status,off at $$corner); \
+	  $(call expect_fail,mean set $$shift ps from the published figure at $$corner,$$bad.out,$$status,off at $$corner); \
 	done; \
-	if [ $$missed -eq 0 ]; then echo "PASS mean_arrival_faults: the mean arrival check failed on both moved reports"; \
-	else echo "FAIL mean_arrival_faults: the mean arrival check missed $$missed of 2 moved reports"; exit 1; fi
+	if [ $$missed -eq 0 ]; then echo "PASS mean_arrival_faults: the mean arrival check failed on both bad reports"; \
+	else echo "FAIL mean_arrival_faults: the mean arrival check missed $$missed of 2 bad reports"; exit 1; fi
