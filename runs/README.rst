@@ -52,6 +52,9 @@ pd-13       2026-12-21  global route        -         -         -             2 
 pd-13b      2026-12-21  global route        -35.6     -         -             2         -      routability-driven: not taken
 pd-13c      2026-12-21  final and views     +9.4      0         +5.8          0         0      14,885 (54.53%), mean +13.9, shift PASS
 pd-14       2026-12-21  final and views     +9.5      0         +3.3          0         0      14,885 (54.53%), mean -0.2 / +4.9
+trial-05    2026-12-22  final (t1 to t6)    +28.6     0         -             0         0      t6: 52.73%, 980 hold cells
+pd-15       2026-12-22  final and views     +17.2     0         +4.4          0         0      14,395 (52.74%), 11.008 mW, mean -4.0
+signoff-16  2026-12-22  sign-off (whole)    +24.0     0         +3.4          0         0      pd-15: PASS at both (+100.0 at 909)
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -65,7 +68,7 @@ layout that ``make`` builds, signed off at both grades by signoff-11 and release
 (release 2.1). pd-04 and pd-05 share one
 record (``pd-05.rst``). Slack in the pd and trial rows is the layout tool's own figure after the ECO
 (trial-03: before the swaps), at 833 ps from pd-06 on, and in the signoff rows the sign-off
-command's, at 833 ps with the 909 ps figure where the row has both. ``signoff.csv`` holds the main
+command's, at 833 ps with the 909 ps figure where the row has both. ``signoff.csv`` held the main
 figures of signoff-11 (knysna_bin and knysna_bin_1200) and of signoff-13 (knysna_bin_eco and
 knysna_bin_1200_eco), written by the sign-off command's ``--record``. eco-02 is release 2.2's
 metal-only change on pd-09's final database (``eco-02.rst``; its slack is the layout tool's
@@ -84,3 +87,12 @@ stage's trim of the mean arrival. trial-04 holds the clock tree trials between
 pd-10 and pd-11. Their slack and hold are the layout tool's figures after the ECO stage at 833 ps, and
 their area column gives the utilization check's cell area with the macros and the cell power at
 1.1 GHz where it was measured.
+
+trial-05 holds the trial layouts t1 to t6 that timed ``scan_en``, cut the hold cells and bounded the
+reset's assertion, each in a build folder of its own (its slack is t6's; its record gives no hold
+figure). pd-15 is the layout of commit 8be2fbd's sources with the reset and STATUS
+mends, ``scan_en`` timed and the drop from one shared bump array, and signoff-16 its whole sign-off
+at both grades (``pd-15.rst``, ``signoff-16.rst``). From signoff-16 on, ``signoff.csv`` holds
+signoff-16's figures under knysna_bin and knysna_bin_1200, with ``cell_power_mw`` added, and
+signoff-13's under the change's names; the hold column of signoff-16 is the sign-off command's, and
+the project's shift timing check gives +4.4 ps on pd-15.
