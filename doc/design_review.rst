@@ -53,7 +53,8 @@ First review of the plan
        allows, and the drop is measured on the routed design, not scaled from power
        density. Releases 1.0 to 2.2 read 50 um as each rail's pitch, which gave each
        rail about twice the bumps.
-     - IR estimate on the placed design; sign-off ir in func and shift (pd-15)
+     - IR estimate on the placed design; sign-off ir in func and shift at both grades on
+       pd-15 (signoff-16: worst 2.13% on VDD in function at 1.2 GHz, an estimate)
    * - 5
      - Sizing the outline from synthesis alone left out scan and routing growth.
      - moderate
@@ -504,8 +505,8 @@ whose cover is still to come say so.
        first with the same settings. The register files and any macro gate split are
        reported apart as estimates, and a macro gate keeps its test enable at 0.
      - power-01 (release 2.2: 14.898 and 16.183 mW); pd-10 (11.423 and 12.390 mW); the
-       cell-power goals of both grades' configurations, still to be added with the layout
-       of the release; no macro gate was split
+       cell-power goals of both grades' configurations (pd-15: 11.008 and 11.941 mW in
+       signoff-16); no macro gate was split
    * - P2
      - Gating by true enables puts the flush writer's grant (``flush_take``) on clock-gate
        enables across the die, which failed by 78.5 ps at 909 ps in trial-01, and moving
@@ -537,8 +538,8 @@ whose cover is still to come say so.
      - medium
      - No operand isolation on the lanes or the edge fan-out. Each measure has an area
        estimate, and a recovery-and-repair trial on pd-09 measures what downsizing frees.
-     - power-01; the utilization check (pd-10 55.03% and pd-11 54.35%, both over the band,
-       so the release's layout is still to come)
+     - power-01; the utilization check (pd-10 55.03% and pd-11 54.35%, both over the band;
+       pd-15 52.74% in signoff-16)
    * - P5
      - The neighbours balance to the published mean gclk arrival (260.4 ps at SS, 157.9 ps
        at FF). A buffer level moves it by about 28 ps, and the port checks re-reference to
@@ -549,7 +550,8 @@ whose cover is still to come say so.
      - ``make check-mean-arrival`` and its failing demonstration; pd-10 (+27.0 ps) and
        pd-11 (+8.7 ps) failed it, pd-12 passed (+2.5 ps) with the multiplexer's flavour,
        pd-13c failed again (+13.9 ps), and pd-14 passes (-0.2 ps at SS, +4.9 ps at FF) with
-       the ECO stage's trim from the measured arrival (``runs/pd-13.rst``)
+       the ECO stage's trim from the measured arrival (``runs/pd-13.rst``); pd-15 passes
+       (-4.0 and +3.7 ps, signoff-16) with the trim reading both corners
 
 Reset, status and scan enable
 =============================
@@ -577,7 +579,8 @@ row 4 above.
        to one gclk period, with the timer told to follow those arcs. Both bypassed
        synchronizer stages drop their hold checks from the pins in shift, so that no
        delay cell on the pins slows the assertion.
-     - ``make check-edges`` (reset_edge, 16 falls); sign-off slack in function
+     - ``make check-edges`` (reset_edge, 16 falls); sign-off slack in function and capture
+       (signoff-16); the bound's slack on pd-15, +106.1 ps at 833 ps (``runs/pd-15.rst``)
    * - R2
      - A STATUS read sampled between the edge on which the pass sequencer leaves
        FINISHING and the next edge read BUSY 0 and PASS_DONE 0 (also BUSY 0 and
@@ -594,4 +597,5 @@ row 4 above.
      - Capture times ``scan_en`` as a tclk input that settles 1.4 ns before the next
        edge. The flow builds kept trees for it and its complement behind four delay
        cells and a strong buffer at the pin.
-     - sign-off slack in capture (pd-15); integration notes, Ports
+     - sign-off slack in capture (signoff-16); +264.7 ps of setup and +61.9 ps of hold from
+       ``scan_en`` on pd-15 (``runs/pd-15.rst``); integration notes, Ports

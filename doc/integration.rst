@@ -6,29 +6,21 @@ Knysna-BIN is placed six times on the GPU, once per graphics cluster. Each copy 
 flat hard block of 198.072 x 141.480 um in ASAP7, with its own clock tree, power grid
 and scan chains. These notes list what the chip must provide and what it may rely on.
 
-Release 2.2 is release 2.1's layout with STATUS bit 7 SATURATED wired in metal from its
-spare cells (see Metal-only changes). Release 2.1 is one layout of release 1.1's RTL
-that serves two speed grades, gclk at 1.1 GHz and at 1.2 GHz (see Speed grades), with
-spare cells in its base layers. Its layout is pd-09 (final DEF sha256 bd0feb83, netlist
-181f0b54), built against the 1.2 GHz constraints and reached by threshold swaps and the
-flow's repairs, with the outline, macros, pins, power grid and layers of releases 1.1 and
-2.0. The change, eco-02 (final DEF 44761c8c, netlist 2251be96), keeps every cell, its
-place and the base layers, and reroutes 37 nets. The project's SLVT check
-(``make check-slvt``) counts 400 SLVT cells of 63,575 on both (0.63%).
+These notes describe the layout pd-15 (final DEF sha256 6eb7ab4d, netlist f16497fb), built
+from this commit's sources against the 1.2 GHz constraints and serving both speed grades, gclk at
+1.1 GHz and at 1.2 GHz (see Speed grades). It keeps the outline, pins, macros, power grid and
+layers of releases 1.1 to 2.2, carries release 2.2's STATUS bit 7 as an ordinary register and 109
+groups of spare cells, and draws about a quarter less cell power than release 2.2. It is signed
+off at both grades (signoff-16) and is not yet a release. The project's SLVT check
+(``make check-slvt``) counts 152 SLVT cells of 58,838 (0.26%). Release 2.2 is built from tag
+v2.2, and the notes of that tag describe it.
 
-These notes describe release 2.2, which is built from tag v2.2. The sources on this
-commit hold release 2.2's change as ordinary RTL and build a new base layer for release
-3.0, which is not signed off yet; nothing at the interface has changed for it so far.
-
-Every figure names the run that made it. The clock and slack figures come from the
-clock and slack report (``make report-clocks`` on release 2.2's tag, and its
-``make eco-report-clocks`` on the changed layout), which times a layout on its own
-extraction. signoff-13 is the whole sign-off of the changed layout at
-both grades, with the power runs beside it, signoff-14 the release run of 2.2 from a clean
-checkout, whose figures equal signoff-13's, and signoff-11 the whole sign-off of pd-09. Figures that
-rest on the register file's typical-only timing view, or on the fixed macro power, are
-estimates. The figures of releases 1.1, 2.0 and 2.1 are in the notes of their own commits
-(tags v1.1, v2.0 and v2.1).
+Every figure names the run that made it. The clock and slack figures come from the clock and
+slack report (``make report-clocks``), which times a layout on its own extraction, one corner a
+session. signoff-16 is the whole sign-off of pd-15 at both grades, with the power runs beside it.
+Figures that rest on the register file's typical-only timing view, or on the fixed macro power,
+are estimates. The figures of releases 1.1 to 2.2 are in the notes of their own commits (tags
+v1.1, v2.0, v2.1 and v2.2).
 
 Clocks and resets
 =================
@@ -43,36 +35,36 @@ at each flop and register-file clock pin, with the 5% on-chip variation of the
 constraints. We give the earliest early arrival, the mean of the early and late
 arrivals, and the latest late arrival. Each corner was timed in a session of its own.
 The clock tree does not depend on the grade, and the report gives the same insertion
-with the constraints of either grade (eco-02, ``make eco-report-clocks``):
+with the constraints of either grade (pd-15, ``make report-clocks``):
 
 =======  =======  ==============  ======  =========================  =========================
 Clock    Mode     Sinks           Count   SS, ps (earliest, mean,    FF, ps (earliest, mean,
                                           latest)                    latest)
 =======  =======  ==============  ======  =========================  =========================
-gclk     func     flops           17,198  217.9, 260.4, 298.5        131.4, 157.9, 182.2
-gclk     func     register files  24      224.2, 250.5, 275.8        137.5, 151.6, 165.9
-cfg_clk  func     flops           80      132.8, 147.5, 163.8        78.5, 87.5, 97.2
-tclk     capture  flops           17,280  255.8, 302.0, 347.3        156.4, 184.9, 217.7
-tclk     capture  register files  24      262.1, 292.0, 320.9        162.4, 178.5, 194.8
-tclk     shift    flops           17,280  255.8, 302.0, 347.3        156.4, 184.9, 217.7
+gclk     func     flops           17,198  219.2, 256.4, 292.4        140.1, 161.6, 184.8
+gclk     func     register files  24      211.6, 240.0, 274.9        136.3, 155.6, 177.6
+cfg_clk  func     flops           80      123.0, 136.9, 149.5        74.4, 82.3, 89.7
+tclk     capture  flops           17,280  261.8, 302.5, 342.3        166.5, 190.1, 216.5
+tclk     capture  register files  24      254.2, 286.0, 324.2        162.6, 184.1, 208.1
+tclk     shift    flops           17,280  261.8, 302.5, 342.3        166.5, 190.1, 216.5
 =======  =======  ==============  ======  =========================  =========================
-
-The earliest flop is the saturation flag's, clocked straight from its spare clock gate on a
-gclk leaf; on pd-09 the earliest gclk flop had 224.2 ps at SS and 134.6 ps at FF.
 
 The register-file count is the write and read clock pins of the twelve macros.
 
-- The neighbours balance their gclk roots to the mean arrival at the flops, 260.4 ps
-  at SS and 157.9 ps at FF, in both grades. The triangle and L2 port budgets are set
-  against that mean. The sign-off command measures the mean and the skew at the port
-  registers itself (260.4 ps at SS and 158.1 ps at FF in signoff-13, with 11.8 ps of
-  port-register skew at SS, against 45.5 ps at 1.1 GHz and 41.7 ps at 1.2 GHz).
+- The neighbours balance their gclk roots to the published mean arrival at the flops,
+  260.4 ps at SS and 157.9 ps at FF, in both grades. The triangle and L2 port budgets
+  are set against the block's mean. The ECO stage trims the root path's flavour until
+  the mean lies within 5 ps of the published figures, and the project's mean arrival
+  check holds it there (256.4 ps at SS and 161.6 ps at FF on pd-15, -4.0 and +3.7 ps).
+  The sign-off command measures the mean and the skew at the port registers itself
+  (256.1 ps at SS and 161.7 ps at FF in signoff-16, with 9.0 ps of port-register skew
+  at SS, against 45.5 ps at 1.1 GHz and 41.7 ps at 1.2 GHz).
 - The limit stays at 350 ps to every flop and register-file pin at SS, with 80 ps of
-  skew. The project's clock tree check (``make check-clock-tree``) reads 298.5 ps and
-  38.8 ps of skew on eco-02, over 17,198 flops and 24 register-file pins (pd-09: 34.6 ps
-  over 17,197), with the register files clocked 13 ps ahead of the flops' mean.
+  skew. The project's clock tree check (``make check-clock-tree``) reads 292.4 ps and
+  42.5 ps of skew on pd-15, over 17,198 flops and 24 register-file pins, with the
+  register files clocked 19 ps ahead of the flops' mean.
 - tclk passes its own root buffers ahead of the gclk multiplexer, so it arrives about
-  40 ps later than gclk (347.3 ps at the latest flop). The 350 ps limit is gclk's.
+  45 ps later than gclk (342.3 ps at the latest flop). The 350 ps limit is gclk's.
 - In shift the register files see no tclk edge, because their clock gates are held off.
 - ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each domain may be
   reset alone. The gclk domain stays in reset for at least 32 gclk cycles after its
@@ -81,8 +73,8 @@ The register-file count is the write and read clock pins of the twelve macros.
 Ports
 =====
 
-All signal pins are on M4 and M5, counted from the PINS section of pd-09's final DEF
-(the same pins as releases 1.1 and 2.0).
+All signal pins are on M4 and M5, counted from the PINS section of pd-15's final DEF
+(the same pins as releases 1.1 to 2.2).
 
 =====  =====  ===================================================  ====  ===================
 Edge   Layer  Ports                                                Pins  Span (um)
@@ -125,7 +117,8 @@ Resets      ``rst_n``,             909 ps    833 ps    none (a maximum delay, ho
 ==========  =====================  ========  ========  ===============================  ======
 
 Every input is driven by ``BUFx4_ASAP7_75t_R``. In shift every port has 1.1 ns on
-tclk at the pin, apart from the reset pins, which are asynchronous in every mode.
+tclk at the pin, apart from the reset pins, which are asynchronous in every mode and
+bounded to 833 ps in shift at both grades.
 ``test_mode`` is static in each mode. ``scan_en`` must settle within
 1.1 ns of a tclk edge at the pin, that is 1.4 ns before the next edge at the 2.5 ns shift
 period, both when it rises before the first shift edge and when it falls before the
@@ -143,8 +136,8 @@ The L2 slice must grant credits only while ``l2_link_up`` is high, and never mor
 Slack at the ports and inside
 =============================
 
-The slack that the block leaves comes from the clock and slack report on eco-02
-(``make eco-report-clocks``, with ``REPORT_GRADE=_1200`` for the 1.2 GHz grade), with the
+The slack that the block leaves comes from the clock and slack report on pd-15
+(``make report-clocks``, with ``REPORT_GRADE=_1200`` for the 1.2 GHz grade), with the
 derates of the constraints (5% on cells and nets, 10% on the register file). Setup is
 at SS and hold at FF, in ps. Only the gclk period differs between the grades, so the
 hold columns and the shift column are the same in both.
@@ -155,10 +148,10 @@ In the 1.1 GHz grade (909 ps):
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       96.5        93.3        769.4       18.7        14.5        16.2
-Register to output      143.4       6,922.2     731.3       45.9        45.5        233.5
-Register to register    94.3        9,102.9     1,496.1     3.1         3.1         3.1
-Reset pins              187.0       187.0       943.5       none        none        32.6
+Input to register       124.9       163.8       133.0       20.0        16.1        18.5
+Register to output      132.0       6,912.1     677.9       36.7        36.8        230.9
+Register to register    93.2        9,132.1     1,684.2     4.4         4.4         4.4
+Reset pins              846.7       846.7       770.7       none        none        none
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the 1.2 GHz grade (833 ps):
@@ -167,55 +160,54 @@ In the 1.2 GHz grade (833 ps):
 Path class              Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
                         func        capture     shift       func        capture     shift
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
-Input to register       56.4        17.3        769.4       18.7        14.5        16.2
-Register to output      105.4       6,922.2     731.3       45.9        45.5        233.5
-Register to register    18.3        9,102.9     1,496.1     3.1         3.1         3.1
-Reset pins              111.0       111.0       943.5       none        none        32.6
+Input to register       78.9        87.8        133.0       20.0        16.1        18.5
+Register to output      94.0        6,912.1     677.9       36.7        36.8        230.9
+Register to register    17.2        9,132.1     1,684.2     4.4         4.4         4.4
+Reset pins              770.7       770.7       770.7       none        none        none
 ======================  ==========  ==========  ==========  ==========  ==========  ==========
 
-- In function the worst input path runs from ``l2_credit`` into
-  ``u_flush_writer.credit_in`` at 1.1 GHz and from ``tri_valid`` into
-  ``u_tri_intake.tri_ready`` at 1.2 GHz, and the worst output path ends at
-  ``l2_wr_addr[28]``. The worst hold at an input is from ``tri_data[119]`` into
-  ``u_tri_intake.skid[111]``, and at an output on ``l2_wr_data[26]``.
-- Inside, setup is tightest in both grades from ``u_coarse_walker.walk[53]`` into
-  ``u_fine_tester.hits[34]``, and hold at the scan input of
-  ``g_append[2].u_append_bank.g_entry[47].entry[1]``, a chain link inside one bank.
+- In function the worst input path runs from ``tri_valid`` into the triangle intake's
+  skid clock gate, and the worst output path ends at ``l2_wr_addr[26]``. The worst hold
+  at an input is from ``tri_data[31]`` into ``u_tri_intake.skid[71]``, and at an output
+  on ``l2_wr_data[5]``.
+- Inside, setup is tightest in both grades from ``u_coarse_walker.walk[133]`` into
+  ``u_fine_tester.hits[28]``, and hold at the scan input of
+  ``g_append[4].u_append_bank.g_entry[22].entry[5]``, a chain link between two banks.
+- The reset row is the recovery check at the synchronizers' first stages. The path
+  from each reset pin through its synchronizer's clear pin and the reset hold to the
+  registers is bounded to one gclk period of the grade. It falls in the input rows: in
+  function the same report reads 702.1 ps at SS from ``rst_n`` to
+  ``u_flush_writer.b_replay[8]`` (+182.1 ps at 909 ps, +106.1 ps at 833 ps), and in
+  shift, where the pins have an 833 ps bound and tclk's period is 2.5 ns, that path is
+  the worst input path.
 - In capture the worst input path is ``cfg_rst_n``, which drives the domain reset
-  directly in test mode and is bounded to one gclk period of the grade.
+  directly in test mode. ``scan_en`` is timed there as a tclk input with 8.6 ns of
+  external delay and meets setup by 264.7 ps at SS and hold by 61.9 ps at FF, at a
+  register file's write enable (pd-15, layout timer).
 - In shift the tightest register-to-register setup is the test enable of a clock gate,
-  from the phase count.
+  from the phase count, and the chains' worst output is ``scan_out[6]``.
 - Flat timing at the chip can read hold inside the block a few ps worse than the block
-  alone. The block keeps only 3.1 ps (release 2.0: 8.5 ps), because the ECO stage no
-  longer pads endpoints that meet hold, so the chip should time the block's chain links
-  flat at FF and not count on that margin.
-
-The port budgets are set against the mean gclk arrival through a reference flop that
-lies nearest it. The saturation flag's flop moved the mean by 0.01 ps and with it the
-choice of that flop, so the port figures moved by a few ps from pd-09's (the output path
-to ``l2_wr_addr[28]`` from 156.0 to 143.4 ps here) with no change on the port paths
-themselves. Inside the block only the paths that the change loads moved
-(``runs/eco-02.rst``).
+  alone. The block keeps only 4.4 ps, because the flow pads no endpoint that meets hold,
+  so the chip should time the block's chain links flat at FF and not count on that
+  margin.
 
 These figures are the layout tool's, on the layout's own extraction. The sign-off
-command extracts again and times both grades (signoff-13: setup at SS +97.8 ps in
-function and +101.0 ps in capture at 1.1 GHz, from ``l2_credit`` and ``cfg_rst_n``;
-+27.9 ps in function at 1.2 GHz, inside, from ``u_reset_hold.holding`` into the pass
-sequencer's accept clock gate, and +25.0 ps in capture from ``cfg_rst_n``; hold at FF
-+3.2 ps in function and capture at both grades). Where the two differ at a port, the
-chip should take the smaller figure.
+command extracts again and times both grades (signoff-16: setup at SS +100.0 ps in
+function and +171.9 ps in capture at 1.1 GHz, and +24.0 ps and +95.9 ps at 1.2 GHz, inside
+from ``u_coarse_walker.walk[92]`` into ``u_fine_tester.hits[29]`` in function and from
+``cfg_rst_n`` in capture; hold at FF +4.0 ps in function and +3.4 ps in capture at both
+grades). Where the two differ at a port, the chip should take the smaller figure.
 
 The sign-off timer stops tclk at every clock gate whose functional enable is held low,
 which in shift is every gate, so in shift it times only the ungated registers
-(12 registers in signoff-13, with +910.0 ps of setup at SS and +12.3 ps of hold at FF).
-The shift column above and the project's shift timing check
-(``make check-shift-timing``) are therefore the timing of the chains and scan ports at
-400 MHz. The check times every scan flop on tclk in shift and stands in for sign-off
-there. On eco-02 it reads +731.3 ps of setup at SS, at ``scan_out[10]``, and +3.1 ps of
-hold at FF, over 17,268 scan flops, as on pd-09. Hold along the chains is also timed by sign-off in
-capture, where every group takes the same edge. In the shift column, hold from the
+(12 registers in signoff-16). The shift column above and the project's shift timing
+check (``make check-shift-timing``) are therefore the timing of the chains and scan ports
+at 400 MHz. The check times every scan flop on tclk in shift and stands in for sign-off
+there. On pd-15 it reads +133.0 ps of setup at SS, on the bound from ``rst_n``, and +4.4
+ps of hold at FF, over 17,268 scan flops. Hold along the chains is also timed by sign-off
+in capture, where every group takes the same edge. In the shift column, hold from the
 functional inputs to the D pins is left out, because ``scan_en`` holds every scan flop
-on its scan input.
+on its scan input, and hold from the reset pins is not timed in any mode.
 
 Placement and power
 ===================
@@ -243,23 +235,22 @@ grade has its own power runs in function and in shift:
 =======  ========  ===================================================  ================
 Grade    Mode      Power at SS, VDD drop, VSS drop                      Run
 =======  ========  ===================================================  ================
-1.1 GHz  function  69.24 mW, 1.49%, 1.89%                               ``power_func_eco``
-1.1 GHz  shift     10.91 mW, 0.12%, 0.22%                               ``power_shift_eco``
-1.2 GHz  function  72.90 mW, 1.56%, 1.98%                               ``power_func_1200_eco``
-1.2 GHz  shift     10.91 mW, 0.13%, 0.23%                               ``power_shift_1200_eco``
+1.1 GHz  function  66.05 mW, 2.04%, 1.71%                               ``power_func``
+1.1 GHz  shift     10.75 mW, 0.25%, 0.21%                               ``power_shift``
+1.2 GHz  function  69.43 mW, 2.13%, 1.79%                               ``power_func_1200``
+1.2 GHz  shift     10.77 mW, 0.26%, 0.22%                               ``power_shift_1200``
 =======  ========  ===================================================  ================
 
 The drop is static, at SS, from the sources above, and is linear in current. The limit
-is 3% per rail at 1.25 times the power, which gives 1.86% and 2.37% at 1.1 GHz and
-1.95% and 2.48% at 1.2 GHz in function. The worst points in function lie at the register
-files ``u_bank[5]`` (VDD) and ``u_bank[2]`` (VSS) in both grades, and in shift at clock
-buffers. All figures are from signoff-13 on eco-02, and equal signoff-11's on pd-09 to
-0.01 mW.
+is 3% per rail at 1.25 times the power, which gives 2.55% and 2.14% at 1.1 GHz and
+2.67% and 2.24% at 1.2 GHz in function. The worst points in function lie at the register
+files ``u_bank[5]`` (VDD) and ``u_bank[7]`` (VSS) in both grades, and in shift at clock
+buffers. All figures are from signoff-16 on pd-15.
 
 Each register file counts the specification's 2 mW in function and 0.2 mW in shift, on
 top of its typical Liberty view, so every power figure and drop is an estimate
-(the register files take 56.92 of 69.24 mW at 1.1 GHz and 59.55 of 72.90 mW at 1.2 GHz
-in function, and 3.95 mW of 10.91 mW in shift; signoff-13). The
+(the register files take 56.93 of 66.05 mW at 1.1 GHz and 59.55 of 69.43 mW at 1.2 GHz
+in function, and 3.95 mW of about 10.76 mW in shift; signoff-16). The
 shift figure is taken over 4,400 tclk edges of random data, after the chains have been
 filled end to end (the testbench's shift run).
 
@@ -274,9 +265,8 @@ in shift. tclk runs at 100 MHz in capture and at 400 MHz in shift. In test mode 
 reset pin drives its domain reset directly.
 
 The 17,268 scan flops form 16 chains, ``scan_in[k]`` to ``scan_out[k]``, in four shift
-groups of four chains (eco-02, from its chain list ``scan_chains.txt``). Release 2.1's
-chains are release 2.0's, and release 2.2's flag flop ``spare_10_02_flop`` joins chain 15 at
-position 277. The unused spare flops are in no chain:
+groups of four chains (pd-15, from its chain list ``scan_chains.txt``). Within a chain the
+flops follow their clock gates and then their places. The spare flops are in no chain:
 
 =====  ========  ===============================  ==========
 Group  Chains    Lengths (flops)                  Scan flops
@@ -284,7 +274,7 @@ Group  Chains    Lengths (flops)                  Scan flops
 0      0 to 3    1,080, 1,079, 1,079, 1,079       4,317
 1      4 to 7    1,080, 1,079, 1,079, 1,079       4,317
 2      8 to 11   1,080, 1,079, 1,079, 1,079       4,317
-3      12 to 15  1,079, 1,079, 1,079, 1,080       4,317
+3      12 to 15  1,080, 1,079, 1,079, 1,079       4,317
 =====  ========  ===============================  ==========
 
 A two-bit phase count selects one group on each tclk edge in shift, and a tclk edge
@@ -304,11 +294,10 @@ where all groups capture together.
   inverted once per flop. ``scan_out[k]`` is the last flop's output gated by
   ``test_mode``, and stays 0 in function.
 - One tclk edge in shift clocks one group, 4,317 of the 17,268 scan flops (25.0%,
-  against 27%). The shift simulation of the changed final netlist
-  (``make check-scan-shift`` with its used-spare list) starts from each of the four
-  states of the phase count with ``scan_en`` high before the first edge (4,317 scan
-  flops on every edge, the flag among them, and all 16 chains end to end, in
-  signoff-13's project checks).
+  against 27%). The shift simulation of the final netlist (``make check-scan-shift``)
+  starts from each of the four states of the phase count with ``scan_en`` high before
+  the first edge (4,317 scan flops on every edge and all 16 chains end to end, in
+  signoff-16's project checks).
 - The register files' enables are held low in shift. Memory BIST runs from the CONTROL
   register in function and reports one fail bit per macro.
 
@@ -339,7 +328,7 @@ resets). Power does depend on it, and ``power.csv`` in the hand-off set gives th
 power runs of both grades (see Placement and power).
 
 Paths into and out of the register files rest on their typical-only timing view, so
-their slack is an estimate. ``make report-macro-paths`` on pd-09 gives their worst
+their slack is an estimate. ``make report-macro-paths`` on pd-15 gives their worst
 setup slack at SS in func, nominal (the view with its 10% derate) and in a what-if.
 The what-if slows the macro's delays by a further factor of 1.490 and its setup
 checks by 1.490, the kit's SS-to-TT ratio of a scan flop's clock-to-output. In ps:
@@ -347,18 +336,18 @@ checks by 1.490, the kit's SS-to-TT ratio of a scan flop's clock-to-output. In p
 =======  =============  ==============  =============  ==============
 Grade    Read, nominal  Write, nominal  Read, what-if  Write, what-if
 =======  =============  ==============  =============  ==============
-1.1 GHz  206.9          159.5           89.4           135.0
-1.2 GHz  130.9          83.5            13.4           59.0
+1.1 GHz  218.4          129.7           100.9          105.2
+1.2 GHz  142.4          53.7            24.9           29.2
 =======  =============  ==============  =============  ==============
 
-The worst read runs from ``u_bank[6]`` into the BIST fail flag ``u_mbist.fail[6]``,
+The worst read runs from ``u_bank[3]`` into the BIST fail flag ``u_mbist.fail[3]``,
 and the worst write from ``u_flush_writer.b_newer`` into the write data of
 ``u_replay[1]``. The chip should not count on that slack in full.
 
 Metal-only changes
 ==================
 
-From release 2.1 the base layers carry 109 groups of tied spare cells, so that a fix
+The base layers carry 109 groups of tied spare cells, so that a fix
 found after the base layers are made can be wired in metal and vias alone. A change
 of that kind may add and remove wires on M2 to M7 and vias V1 to V6. The cells, their
 M1, the fill, the places of every cell and the M8 and M9 supply mesh stay as they are.
@@ -371,18 +360,20 @@ beside the gclk reset synchronizer. Cells are named ``spare_<column>_<row>_<cell
 tile (a letter after the row marks the four extra groups), and
 ``knysna_bin.spares.csv`` in the hand-off set gives each one's cell and place. Every
 input is tied to its own group's TIELO or TIEHI and every output is open; the flop's
-clock is tied low. The groups by the unit whose cells stand nearest (pd-09,
+clock is tied low. The groups by the unit whose cells stand nearest (pd-15,
 ``make check-spares``):
 
-========================  ======  ==============================================
-Region                    Groups  Where
-========================  ======  ==============================================
-append banks 0 to 7       92      the banks' logic in the west, middle and east
-                                  thirds, 8 to 14 groups a bank
-coarse walker             10      west edge
-register port and config  2       south edge, west third, beside cfg_clk logic
-flush writer and replay   5       east third, beside the replay macros
-========================  ======  ==============================================
+=======================================  ======  ======================================
+Region                                   Groups  Where
+=======================================  ======  ======================================
+append banks 0 to 7                      92      the banks' logic in the west, middle
+                                                 and east thirds, 8 to 15 a bank
+triangle intake, coarse walker, fine     10      west third
+tester
+register port                            2       south edge, west third, beside the
+                                                 cfg_clk logic
+flush writer and replay                  5       east third, beside the replay macros
+=======================================  ======  ======================================
 
 Every logic cell lies within 11.9 um of a group. The groups take 161.2 um2, 1.4% of the
 cell area.
@@ -403,13 +394,14 @@ port's side has none:
 
 A fix adds at least one gate and up to about 11 um of wire, about 45 ps at SS. The
 layout cannot swap, size or buffer in a metal-only change, so a fix on a path with less
-slack than that at 833 ps needs new base layers. On pd-09, 227 endpoints are such paths:
-53 in the banks' decision loop (worst +25.4 ps), 13 clock-gate enables (+21.2 ps) and
-161 in the rest of the pipeline (+18.3 ps); none into the register files or at the
-ports (``make report-endpoints REPORT_THRESHOLD=45``). At 909 ps every endpoint has at
-least +94 ps.
+slack than that at 833 ps needs new base layers. On pd-15, 80 endpoints are such paths:
+77 in the pipeline from the triangle intake through the coarse walker to the fine tester
+(worst +17.2 ps) and 3 in the banks' decision loop (+33.3 ps). No clock-gate enable, no
+path into the register files and no port is among them (``make report-endpoints
+REPORT_THRESHOLD=45``). At 909 ps every endpoint has at least +93 ps (the clock and slack
+report).
 
-A metal-only change is an ECO on release 2.1's routed database with its own sign-off
+A metal-only change is an ECO on the routed database with its own sign-off
 configuration, with a [frozen] table that keeps the base layers, pins and outline.
 Both grades' whole sign-offs judge it, with the clock tree, crossings, slack and scan
 checks among them, and so do the project's checks with the change's list of used
@@ -419,34 +411,19 @@ resized or joined to logic, the clock tree check, the shift timing check, the sc
 shift simulation from every start state and the floorplan and scan check, which take
 a used spare flop as a scan flop of its chain, and the four-state reset check.
 
-The first such change is release 2.2's STATUS bit 7 (``eco/saturation.tcl`` at tag
-v2.2, run eco-02). It uses 16 spares of two groups and touches 37 nets, 15 of them new, with no
-cell added, removed, moved or resized. The router rewired those nets on M1 to M7 (M1 for
-pin access only) with vias V1 to V6, and M8, M9 and their vias are untouched:
-
-- group ``spare_10_02`` in the flush writer's region, 10 um from the batch count's
-  all-ones gate: the flag register (SDFHx1) and its clock gate (ICGx1), the set term
-  (NAND2, NOR2, INV), the next state (NOR2 with the domain reset), the enable (NAND2 and
-  AO22 with the inverted scan enable), the flag's repeater (INV and BUFx4) and the
-  XOR2, its other input on the group's TIELO, as delay on the chain link after the flag;
-- group ``spare_03_00`` beside the config registers: the W1C clear (NOR2), the clear
-  terms (AOI22 with START_PASS), their repeater (BUFx4), the STATUS read select (NOR2)
-  and read data bit 7 (AO22), whose output takes the read register's D pin.
-
-The flag's clock gate hangs on ``clknet_leaf_92__019212_``, a gclk leaf that feeds clock
-gates which clock their registers directly, as the spare's does. Its test enable is on
-shift group 3's enable and the flop joins chain 15 of group 3 at position 277, so every
-group holds 4,317 scan flops.
+The first such change was release 2.2's STATUS bit 7 on pd-09 (``eco/saturation.tcl``, run
+eco-02), which used 16 spares of two groups and rerouted 37 nets with no cell added, removed,
+moved or resized. The scripts and patches of that change stay in ``eco/`` and run at commit
+6a1a53a (tag v2.2). On pd-15 the flag is an ordinary register, and every spare is unused.
 
 Hand-off files
 ==============
 
-Release 2.2 is handed over from ``build/handoff/``, which ``make signoff`` at tag v2.2
-fills from the changed layout (``build/eco/pd/``) and the sign-off power runs of both
-grades on it (``make eco-handoff`` alone). The set is release 2.1's, and its spare list gains a ``used`` column
-that marks the 16 spares that the change wired. ``MANIFEST.rst`` gives each file's grade,
-size, checksum, and the stage and commit that made it. Releases 1.0 to 2.1 are rebuilt and
-handed over from their own commits (tags v1.0, v1.1, v2.0 and v2.1).
+The layout is handed over from ``build/handoff/``, which ``make signoff`` fills from the
+final layout (``build/pd/``) and the sign-off power runs of both grades on it (``make
+handoff`` alone). ``MANIFEST.rst`` gives each file's grade, size, checksum, and the stage and
+commit that made it. Releases 1.0 to 2.2 are rebuilt and handed over from their own commits
+(tags v1.0, v1.1, v2.0, v2.1 and v2.2).
 
 =====================================  ========================================  ======================
 File                                   Content                                   Made by
@@ -470,9 +447,8 @@ File                                   Content                                  
                                        shift) at one corner (SS, FF), written    session a view
                                        without the input driving cell, for both
                                        grades
-``knysna_bin.spares.csv``              name, cell, place and orientation of      final stage, used
-                                       every spare cell, and whether the change  column from the
-                                       uses it                                   change's list
+``knysna_bin.spares.csv``              name, cell, place and orientation of      final stage
+                                       every spare cell
 ``power.csv``                          power of each grade in function and       ``make handoff``, from
                                        shift at SS with its parts, the drop on   the power runs
                                        each rail, and the macro figures used
@@ -486,3 +462,6 @@ File                                   Content                                  
 - The SDCs set the input driving cell from the SS library, and the port budgets refer
   to the clock arrival at a flop's clock pin near the port.
 - ``tri_data[255:191]`` have no arcs in the views, since the block leaves them unread.
+- Every SDC sets ``sta_preset_clear_arcs_enabled``, so that the timer follows the
+  synchronizers' set and clear pins and the reset pins' bound reaches every register. A
+  timer that does not take that setting times the reset pins only to the synchronizers.

@@ -680,9 +680,15 @@ followed every hit. Two changes of ``append_bank`` answer them.
 The bank control and free-word gates keep their enables, which hold the flush writer's
 grant or the bank decision. The layout moves every clock gate that clocks only gates to
 the middle of them before the clock tree is built, and the gclk multiplexer takes the
-SLVT flavour. The tree's latency still moves by about 10 ps between placements, so the
-ECO stage measures the flops' mean arrival at SS on the routed database and turns the
-root buffer, the port buffer and then the level below the root to SLVT, one step at a
-time, until the mean is within 2.5 ps of the 260.4 ps that the integration notes
-publish. These are the only clock cells of that flavour. Both stages of every
-synchronizer are placed side by side, under 5 um apart.
+SLVT flavour. The tree's latency still moves by 10 to 20 ps between placements, so the
+ECO stage measures the flops' mean arrival at SS and FF on the routed database and turns
+the root buffer, the port buffer and then each level below the root to SLVT, one level at
+a time, while the larger of the two misses from the figures that the integration notes
+publish shrinks. The flavour gains about twice as much at SS as at FF, so a level that
+overshoots at SS keeps only the share of its cells that brings both misses level. The
+project's check holds the mean within 5 ps of the published figures at both corners
+(pd-15: -4.0 ps at SS and +3.7 ps at FF). These are the only clock cells of that
+flavour. Both stages of every synchronizer are placed side by side, under 5 um apart.
+
+The layout pd-15 draws 26% less cell power than release 2.2 at both grades and is signed
+off at both (signoff-16). Its release run is still to come.
