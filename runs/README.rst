@@ -55,6 +55,7 @@ pd-14       2026-12-21  final and views     +9.5      0         +3.3          0 
 trial-05    2026-12-22  final (t1 to t6)    +28.6     0         -             0         0      t6: 52.73%, 980 hold cells
 pd-15       2026-12-22  final and views     +17.2     0         +4.4          0         0      14,395 (52.74%), 11.008 mW, mean -4.0
 signoff-16  2026-12-22  sign-off (whole)    +24.0     0         +3.4          0         0      pd-15: PASS at both (+100.0 at 909)
+signoff-17  2026-12-22  make signoff        +24.0     0         +3.4          0         0      pd-15 clean clone: PASS, 0 failed
 ==========  ==========  ==================  ========  ========  ============  ========  =====  ===================================
 
 Sign-off runs are recorded as signoff-NN; their verdicts by check are in the records. eco-01 is the
@@ -92,7 +93,8 @@ trial-05 holds the trial layouts t1 to t6 that timed ``scan_en``, cut the hold c
 reset's assertion, each in a build folder of its own (its slack is t6's; its record gives no hold
 figure). pd-15 is the layout of commit 8be2fbd's sources with the reset and STATUS
 mends, ``scan_en`` timed and the drop from one shared bump array, and signoff-16 its whole sign-off
-at both grades (``pd-15.rst``, ``signoff-16.rst``). From signoff-16 on, ``signoff.csv`` holds
+at both grades (``pd-15.rst``, ``signoff-16.rst``); signoff-17 repeated it from a clean clone at
+commit 2dcb19c with 0 failed steps and the same figures (``signoff-17.rst``). From signoff-16 on, ``signoff.csv`` holds
 signoff-16's figures under knysna_bin and knysna_bin_1200, with ``cell_power_mw`` added, and
 signoff-13's under the change's names; the hold column of signoff-16 is the sign-off command's, and
 the project's shift timing check gives +4.4 ps on pd-15.
