@@ -10,17 +10,18 @@ register-file macros, and full scan in four staggered shift groups. One layout s
 two speed grades: gclk at 1.1 GHz (909 ps) and at 1.2 GHz (833 ps). It carries spare
 cells for changes made in metal alone.
 
-**This commit's layout, pd-15, is signed off at both grades.** The whole sign-off
-signoff-16 (`make signoff SIGNOFF_FLAGS=--record` at commit 8be2fbd, whose RTL,
-constraints and flow are this commit's) gives SIGNOFF PASS at 1.1 GHz and at 1.2 GHz,
-29 checks passed in each, and every power variant, the shift group check and the
-hand-off set pass beside it (`runs/signoff-16.rst`). Of the project's checks, only the
-mean arrival check's own failing demonstration failed, because it moved the layout's
-mean and pd-15's mean sits inside the band; commit 50abd90 sets the bad copies from the
-published figures, and the check alone then passed on pd-15. pd-15 is the new base
-layer of release 3.0, with release 2.2's function and about a quarter less cell power;
-no release run of it has been made, so the last release is still 2.2 (tag v2.2).
-`signoff/pending` holds one tool item, as in every release (see Open).
+**This commit's layout, pd-15, is signed off at both grades.** `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 2dcb19c, whose sources, flow, checks
+and configurations are this commit's, with an empty build folder and HOME (signoff-17,
+`runs/signoff-17.rst`), rebuilt pd-15 and ended with 0 failed steps: SIGNOFF PASS at
+1.1 GHz and at 1.2 GHz, every power variant, every project check, the shift group check
+and the hand-off set. Its figures equal those of signoff-16 (`runs/signoff-16.rst`), the
+first whole sign-off of pd-15 at commit 8be2fbd, which also compared the locked limits
+(lock passed); there only the mean arrival check's own failing demonstration failed,
+mended in commit 50abd90. pd-15 is the new base layer of release 3.0, with release 2.2's
+function and about a quarter less cell power; no release run of it has been made, so the
+last release is still 2.2 (tag v2.2). `signoff/pending` holds one tool item, as in every
+release (see Open).
 
 <img src="doc/layout.png" width="420" alt="Routed layout of knysna_bin">
 
@@ -32,7 +33,7 @@ the east third.
 ## Targets and results
 
 Figures are from signoff-16 and the project's checks in it, on pd-15, unless the row names
-another run. Those that rest on the register file's typical-only timing view or on the
+another run; signoff-17 gave the same figures. Those that rest on the register file's typical-only timing view or on the
 specification's fixed macro power are estimates.
 
 | Target | 1.1 GHz limit | 1.1 GHz measured | 1.2 GHz limit | 1.2 GHz measured | Run |
@@ -111,7 +112,7 @@ commit 50abd90, whose sources, flow and checks are this commit's.
 - `signoff/pending`, tool item: in shift the sign-off timer holds every clock gate's output
   at 0, because its functional enable is constant there although its test enable toggles,
   so it clocks 12 registers and none of the 17,268 scan flops. Tried again on pd-15 at both
-  grades in signoff-16, with the same result. The project's shift timing check
+  grades in signoff-16 and signoff-17, with the same result. The project's shift timing check
   (`make check-shift-timing`) stands in, and the sign-off times chain hold in capture.
 - The release run of pd-15 (`SIGNOFF_FLAGS=--release` on a clean checkout) has not been made.
 - Margins: hold inside the block is +3.4 ps at FF, on a chain link; setup at 833 ps is
@@ -154,7 +155,9 @@ commit's make and CI leave them out (`eco/README.rst`). Release 2.1 (commit df15
 v2.1) is release 2.0's RTL in the layout pd-09 with 109 groups of spare cells
 (`runs/pd-09.rst`, signoff-11, signoff-12). Release 2.0 (commit 00282e6, tag v2.0) is the
 layout pd-07 of release 1.1's RTL, reached at 1.2 GHz by threshold swaps (`runs/pd-06.rst`,
-signoff-09, signoff-10). Releases 1.0 and 1.1 are tags v1.0 and v1.1.
+signoff-09, signoff-10). Releases 1.0 and 1.1 are tags v1.0 and v1.1. `flow/clock_eco.tcl`
+is the clock ECO that was run on pd-01's routed database at commit 5c92c91 and was replaced
+by a rebuilt tree (`runs/pd-02.rst`); make and CI leave it out.
 
 ## Layout of the repository
 
