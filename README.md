@@ -80,7 +80,8 @@ macro's delays and setup checks by 1.490, the kit's SS-to-TT ratio of a scan flo
 spare-cell limits are the plan's.
 
 CI (`make ci`) passes on a clean checkout with an empty HOME: 9 passed in 11.6 minutes on
-commit 50abd90, whose sources, flow and checks are this commit's.
+commit 50abd90 and in 11.3 minutes on commit 4238f5a, whose sources, flow and checks are this
+commit's.
 
 ## Closed
 
